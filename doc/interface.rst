@@ -1,0 +1,467 @@
+===============================================================================
+Alappuzha-BOTDA interface specification
+===============================================================================
+
+1 Overview
+==========
+
+Alappuzha-BOTDA channelizes the probe signal of four fibers into eight tones,
+accumulates the power of every tone in every range bin over a window of shots,
+and fits a Lorentzian gain curve to each bin. It has one clock (``clk``,
+105 MHz, period 9.5238 ns) and one active-low reset (``rst_n``). Each fiber is
+handled by a copy of the partition ``botda_fiber``. The shared logic of the
+spine (``botda_spine``) parses configuration packets, drains the partitions,
+fits and streams the results.
+
+All numbers are two's complement where signed. ``>>>`` is an arithmetic shift
+right, which rounds toward minus infinity. ``sat_N(x)`` clamps ``x`` to the
+range of an N-bit unsigned number.
+
+2 Ports
+=======
+
+2.1 Top level ``botda``
+-----------------------
+
+The following table lists the ports of the top level. ``N`` is 0 to 3.
+
+================== ===== ====== ============================================
+Port               Width Dir    Function
+================== ===== ====== ============================================
+clk                1     in     Clock, 105 MHz
+rst_n              1     in     Reset, active low, asynchronous assertion
+adcN_sample        12    in     Probe sample of fiber N, signed, one a cycle
+adcN_trigger       1     in     Pump-pulse trigger of fiber N
+s_axis_tdata       32    in     Configuration stream data
+s_axis_tvalid      1     in     Configuration stream valid
+s_axis_tready      1     out    Configuration stream ready
+s_axis_tlast       1     in     Last word of a configuration packet
+m_axis_tdata       32    out    Result stream data
+m_axis_tvalid      1     out    Result stream valid
+m_axis_tready      1     in     Result stream ready
+m_axis_tlast       1     out    Last beat of a result frame
+scan_en            1     in     Scan shift enable
+scan_in            20    in     Scan chain inputs
+scan_out           20    out    Scan chain outputs
+test_mode          1     in     Test mode: clock gates on, reset bypassed
+================== ===== ====== ============================================
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. Every input is
+sampled on the rising edge of ``clk`` and every output is driven by a
+register.
+
+2.2 Partition ``botda_fiber``
+-----------------------------
+
+The following table lists the ports of the partition. The inner edge faces
+the spine and the outer edge faces the next partition away from it.
+
+================== ===== ====== ============================================
+Port               Width Dir    Function
+================== ===== ====== ============================================
+clk                1     in     Clock
+rst_n              1     in     Reset, active low, asynchronous assertion
+adc_sample         12    in     Probe sample, signed
+adc_trigger        1     in     Pump-pulse trigger
+fiber_id           2     in     Fiber number, tied at the top
+ichn_up_data       36    out    Drain flit toward the spine
+ichn_up_valid      1     out    Drain flit valid
+ichn_up_credit     1     in     One credit for a drain flit
+ichn_dn_data       16    in     Configuration flit from the spine
+ichn_dn_valid      1     in     Configuration flit valid
+ichn_dn_credit     1     out    One credit for a configuration flit
+ochn_up_data       36    in     Drain flit from the outer partition
+ochn_up_valid      1     in     Drain flit valid
+ochn_up_credit     1     out    One credit for a drain flit
+ochn_dn_data       16    out    Configuration flit to the outer partition
+ochn_dn_valid      1     out    Configuration flit valid
+ochn_dn_credit     1     in     One credit for a configuration flit
+scan_en            1     in     Scan shift enable
+scan_in            4     in     Scan chain inputs
+scan_out           4     out    Scan chain outputs
+test_mode          1     in     Test mode
+================== ===== ====== ============================================
+
+Every chain output is driven by a register and every chain input is captured
+by a register. ``adc_sample`` and ``adc_trigger`` are captured by registers
+at the pins.
+
+2.3 Connection at the top
+-------------------------
+
+The following table gives the partition instances and their straps.
+
+=========== ======== ========== ==========================================
+Instance    fiber_id Chain      Outer edge
+=========== ======== ========== ==========================================
+u_fiber0    0        west       tied off (inputs 0)
+u_fiber1    1        west       ``ochn_*`` to the inner edge of u_fiber0
+u_fiber2    2        east       ``ochn_*`` to the inner edge of u_fiber3
+u_fiber3    3        east       tied off (inputs 0)
+=========== ======== ========== ==========================================
+
+The inner edges of u_fiber1 and u_fiber2 connect to the spine. Scan chains
+0 to 3 belong to u_fiber0, 4 to 7 to u_fiber1, 8 to 11 to the spine, 12 to
+15 to u_fiber2 and 16 to 19 to u_fiber3.
+
+3 Reset
+=======
+
+``rst_n`` is asserted asynchronously. Each partition and the spine
+synchronize its release with the same two-flop synchronizer
+(``botda_reset_sync``), with no further pipelining, so two levels can leave
+reset one cycle apart. In ``test_mode`` the synchronizer is bypassed and
+``rst_n`` drives the registers directly.
+
+A reset clears every register of the block: configuration returns to the
+reset values of section 7, every window, drain, packet and output frame in
+progress is abandoned, and every credit counter is zero. The SRAM contents
+are not reset by the reset itself, and are cleared by the accumulator
+afterwards (section 4.5).
+
+After the reset ends, a level behaves as follows:
+
+* every chain receiver grants its first credit 16 cycles after its own reset
+  ends, and then grants one credit a cycle until it has granted 8, so no flit
+  is sent to logic that is still in reset;
+* ``s_axis_tready`` is low for 16 cycles, and then the parser accepts words,
+  dropping every word until a header with the marker arrives (section 5.1);
+* the first beat on ``m_axis_`` is the reset beat of section 6.3, before any
+  result frame.
+
+4 Partition
+===========
+
+4.1 Shots and bins
+------------------
+
+A trigger event is a cycle in which ``adc_trigger`` is 1 after a cycle in
+which it was 0, as seen at the pin registers. A trigger event starts a shot
+when the partition is armed, that is, a window is open, no shot is in
+progress, and no end of window is pending. Any other trigger event is
+ignored and counted as missed. That includes triggers during the clear
+after reset, during a shot, while the window waits for its drain, and during
+the drain.
+
+A shot lasts exactly 4,096 cycles. The sample that arrives at the pins in
+the same cycle as the trigger event is sample 0 of frame 0. Frame ``f`` is
+samples ``8f`` to ``8f + 7`` of the shot, and frame ``f`` is range bin ``f``.
+Bins 0 to ``BINS`` of the shot are accumulated, where ``BINS`` is the
+register of that name (bins minus one). The next trigger event can start a
+shot at cycle 4,096 after the last one, at the earliest.
+
+4.2 Channelizer
+---------------
+
+The channelizer runs on every sample, in and out of shots. Its delay line
+and pipeline registers are cleared by the reset, so the samples before the
+first one after reset count as 0.
+
+Let ``x(t)`` be the sample stream and let frame ``m`` be ``x(8m)`` to
+``x(8m + 7)``, counted from a trigger event as in section 4.1. The
+prototype filter ``h(n)``, ``n`` = 0 to ``8 TAPS - 1``, is held in the
+``COEF`` registers. Branch ``q`` (0 to 7) takes sample ``q`` of each frame,
+and its tap ``i`` (0 to ``TAPS - 1``) multiplies the sample ``i`` frames
+older:
+
+    p(q, i) = s(i) * h(8i + q) * x(8(m - i) + q)
+
+where ``s(i)`` is -1 when ``floor(i / 2)`` is odd and +1 otherwise. The
+products are exact (28 bits). The branch sums are
+
+    u(q)     = (sum of p(q, i) over even i) >>> 12     (18 bits)
+    u(q + 8) = (sum of p(q, i) over odd i)  >>> 12     (18 bits)
+
+The FFT input ``n`` (0 to 7) takes branch ``7 - n``:
+
+    a = u(7 - n),  b = -u(15 - n)
+    z(n).re = (C(n) a + S(n) b) >>> 14                  (20 bits)
+    z(n).im = (C(n) b - S(n) a) >>> 14                  (20 bits)
+
+with ``C(n) = round(16384 cos(2 pi n / 32))`` and
+``S(n) = round(16384 sin(2 pi n / 32))``, which is multiplication by
+``W32^n``.
+
+The 8-point FFT is computed as three radix-2 decimation-in-frequency stages
+with these exact rules, where ``K = 11585``:
+
+* Stage 1, for ``n`` = 0 to 3: ``e(n) = z(n) + z(n + 4)``,
+  ``d = z(n) - z(n + 4)``, and ``e(n + 4) = d W8^n``. ``W8^0`` is 1 and
+  ``W8^2`` is ``-j`` (exact). ``d W8^1`` has real part
+  ``((d.re + d.im) K) >>> 14`` and imaginary part ``((d.im - d.re) K) >>> 14``.
+  ``d W8^3`` has real part ``((d.im - d.re) K) >>> 14`` and imaginary part
+  ``((-d.re - d.im) K) >>> 14``. (21 bits)
+* Stage 2, in each half ``{0..3}`` and ``{4..7}``, for the first two
+  indices ``k`` of the half: ``g(k) = e(k) + e(k + 2)`` and
+  ``g(k + 2) = (e(k) - e(k + 2)) W4^k``, with ``W4^0 = 1`` and
+  ``W4^1 = -j`` for the second index of each half. (22 bits)
+* Stage 3, for each pair ``{k, k + 1}`` with ``k`` even:
+  ``A(k) = g(k) + g(k + 1)`` and ``A(k + 1) = g(k) - g(k + 1)``. (23 bits)
+
+``A`` is then the 8-point DFT of ``z`` in bit-reversed order: ``A(0)`` is
+``Z(0)``, ``A(1)`` is ``Z(4)``, ``A(2)`` is ``Z(2)``, ``A(3)`` is ``Z(6)``,
+and so on. ``Z(p)`` is tone ``2p`` for ``p`` = 0 to 3 and tone
+``2(7 - p) + 1`` for ``p`` = 4 to 7.
+
+Tone ``k`` is then the output of the prototype modulated to the centre
+frequency ``(k + 1/2) fs / 16``, sampled at the newest sample of the frame,
+so a real input tone at that frequency appears in tone ``k`` only, apart from
+the prototype's leakage.
+
+4.3 Power
+---------
+
+The power of a tone with FFT output ``Z`` is
+
+    P = sat_20((Z.re^2 + Z.im^2) >> SCALE)
+
+where ``SCALE`` is the register of that name.
+
+4.4 Accumulation
+----------------
+
+Sum index ``bin * 8 + tone`` holds a 32-bit unsigned sum. The bank is
+``tone[1:0]`` and the word in the bank is ``{bin[8:0], tone[2]}``. During a
+shot, the power of every tone of every accumulated bin is added to its sum,
+modulo 2^32 (4,096 shots of the largest power do not wrap). One
+read-modify-write starts every cycle. The same address recurs after 8 cycles
+at the earliest, so no bypass is needed.
+
+A last-frame tag travels with the data from the FIR to the accumulator. The
+window ends when the last write of its last shot has been done.
+
+4.5 Clear, window, wait and drain
+---------------------------------
+
+After every reset the accumulator writes zero to every word of the four
+banks, all four in parallel, which takes 1,024 cycles. The first window then
+opens.
+
+When a window opens, the partition latches ``BINS`` and ``SHOTS``, clears
+its shot and missed-trigger counts and its flags, and adds one to its window
+number (the first window after reset is number 1, and the number wraps
+after 255). The window closes at the end of the shot in which the shot count
+reaches ``SHOTS + 1``, or, after an end-of-window command, at the end of the
+current shot, or at once if no shot is in progress.
+
+A closed window waits for a drain command. A drain command that arrives
+before the window closes is held and acts when the window closes. The drain
+sends one header flit and then the sums of bins 0 to ``BINS`` (as latched)
+in index order, the last one tagged, and writes zero to each word after
+reading it. When the last sum has been read, the next window opens.
+
+4.6 Configuration writes
+------------------------
+
+A write to ``COEF`` or ``SCALE`` takes effect at once. If it arrives while a
+window is open, the window's flag ``config_written`` is set, because sums of
+that window may mix two settings. A write to ``BINS`` or ``SHOTS`` takes
+effect when the next window opens. A write to ``CONTROL`` with bit 0 set is
+an end-of-window command.
+
+5 Chain
+=======
+
+5.1 Flits and credits
+---------------------
+
+Each hop is a sender register and a receiver register with a credit counter
+at the sender. A sender starts with no credits, sends a flit only when it
+holds a credit, and gains one credit for each cycle in which the credit
+input is 1. Each receiver has an 8-entry buffer, which a flit passes
+straight through when the buffer is empty and the next hop has a credit. A
+receiver returns one credit each time an entry leaves its buffer, after
+granting its first 8 as in section 3.
+
+A drain flit (36 bits, ``up``) is ``{kind[1:0], fiber[1:0], data[31:0]}``.
+
+========= ======= ==========================================================
+kind      Name    data
+========= ======= ==========================================================
+0         header  ``{flags[1:0], window[7:0], shots[12:0], missed[8:0]}``
+1         sum     The sum
+2         last    The last sum of the window
+========= ======= ==========================================================
+
+``shots`` is the number of shots accumulated, ``missed`` the number of
+missed triggers (saturating at 511), ``flags[0]`` is ``early_end`` (the
+window was ended by command) and ``flags[1]`` is ``config_written``.
+
+A configuration flit (16 bits, ``dn``) is either a head flit
+``{1, fiber[1:0], op[1:0], address[10:0]}`` or a data flit
+``{0, 0000000, byte[7:0]}``. Operation 0 is a register write, followed by
+two data flits with the high byte first. Operation 1 is a drain command,
+with no data flits. Operations 2 and 3 are not used.
+
+A decoder drops a command that is malformed: a head with operation 2 or 3, a
+data flit that no head expects, a data flit whose bits 14 to 8 are not zero,
+or a head that arrives before the last command's data flits are complete
+(the new head then starts its own command). A write to an address that
+section 7.1 does not list is ignored.
+
+5.2 Routing
+-----------
+
+The spine sends the commands for fibers 0 and 1 down the west chain and
+those for fibers 2 and 3 down the east chain. A partition acts on a command
+whose fiber field is its own ``fiber_id``. An inner partition (fiber 1 or 2)
+forwards the whole command when the field names its outer neighbour (fiber
+0 or 3), and every other command is dropped. An inner partition forwards
+every drain flit that arrives at its outer edge to its inner edge. Drain
+flits of the inner partition's own window and forwarded flits never
+interleave within a window, because the spine drains one fiber at a time.
+
+5.3 Drain latency
+-----------------
+
+With every buffer empty, a sum read from an outer partition's SRAM reaches
+the fitter's input register 6 cycles after the read address is sampled.
+
+========= ==================================================================
+Edge      Register
+========= ==================================================================
+E0        Outer partition SRAM samples the read address
+E1        Read data registered at the SRAM pins
+E2        Outer partition inner-edge output register
+E3        Inner partition outer-edge input register
+E4        Inner partition inner-edge output register
+E5        Spine chain input register
+E6        Fitter input register
+========= ==================================================================
+
+6 Spine
+=======
+
+6.1 Configuration packets
+-------------------------
+
+A configuration packet on ``s_axis_`` is a header word and ``COUNT`` data
+words, the last of which has ``tlast`` set.
+
+=========== ================================================================
+Bits        Header field
+=========== ================================================================
+31:24       Marker, 0xB7
+23:20       Target: 0 to 3 for a fiber, 4 for the spine
+19:12       First register address
+11:0        ``COUNT``, 1 to 64
+=========== ================================================================
+
+Data word ``k`` (from 0) writes its bits 15 to 0 to register
+``address + k`` of the target. Bits 31 to 16 are ignored.
+
+The parser buffers the whole packet. It acts on a packet only if the marker
+is 0xB7, the target is 0 to 4, ``COUNT`` is 1 to 64, and ``tlast`` comes with
+data word ``COUNT - 1`` and not before. Any other packet is dropped up to its
+``tlast`` and counted in the dropped count of the next frame header. A header
+word without the marker is dropped with the words up to its ``tlast``. After
+a reset the parser drops every word until a header word with the marker
+arrives, whatever ``tlast`` is.
+
+A fiber packet becomes ``COUNT`` write commands on the fiber's chain. A
+spine packet is written only while the fitter is between frames, so that no
+frame mixes two sets of weights. ``s_axis_tready`` is low while a packet is
+being sent down a chain or is waiting for the fitter.
+
+6.2 Drain schedule
+------------------
+
+The spine drains the fibers whose bit in ``DRAIN_MASK`` is set, one at a
+time, in the order 0, 1, 2, 3 and round again. It sends a drain command to
+fiber ``f`` and waits for that fiber's last sum before it sends the next one.
+
+6.3 Result stream
+-----------------
+
+Each window of a fiber becomes one frame on ``m_axis_``: two header beats,
+then two beats for each bin with the upper half of the result first. The
+last beat of the frame has ``tlast`` set.
+
+======= ====================================================================
+Beat    Contents
+======= ====================================================================
+H0      ``{fiber[1:0], flags[5:0], window[7:0], bins[15:0]}``
+H1      ``{shots[12:0], missed[8:0], 00, dropped[7:0]}``
+R       Result bits 63 to 32, then bits 31 to 0, for each bin in order
+======= ====================================================================
+
+``bins`` is the number of bins in the frame. ``flags[1:0]`` are the
+fiber's header flags, ``flags[5]`` is ``reset`` and the others are 0.
+``dropped`` is the number of packets dropped since the last frame header
+(saturating at 255).
+
+The reset beat is one beat in the H0 format with only ``flags[5]`` set,
+and with ``tlast`` set. It ends a frame that a reset cut, and a receiver
+discards the packet that it ends.
+
+Results of fibers 0 and 2 go into result SRAM 0 and those of fibers 1 and 3
+into result SRAM 1, at the address of the bin. While one SRAM fills, the
+other streams out. When ``m_axis_tready`` is held low, the output stalls,
+then the fitter, then the chain credits, then the drain.
+
+6.4 Fitter
+----------
+
+The fitter takes the eight sums of a bin, one a cycle, and forms one result
+every 8 cycles at most. Its formats are given in section 6.5. A result is
+invalid, with all 64 bits set, when a sum is zero, ``c`` or ``q`` is not
+positive, the shift lies outside 0 to 7 tones, or a field overflows.
+
+6.5 Fitter arithmetic
+---------------------
+
+To be completed with the fitter.
+
+7 Registers
+===========
+
+7.1 Partition registers
+-----------------------
+
+The following table lists the registers of each fiber. All are 16 bits
+wide, write-only, and written by configuration packets.
+
+========= ============= ======= ============================================
+Address   Name          Reset   Function
+========= ============= ======= ============================================
+0x00      BINS          511     Bins minus one, bits 8:0
+0x01      SHOTS         4095    Shots per window minus one, bits 11:0
+0x02      SCALE         0       Power scale, bits 4:0
+0x03      CONTROL       0       Bit 0: end the window (not stored)
+0x40+n    COEF(n)       0       Prototype coefficient ``h(n)``, signed,
+                                ``n`` = 0 to ``8 TAPS - 1``
+========= ============= ======= ============================================
+
+7.2 Spine registers
+-------------------
+
+The following table lists the registers of the spine.
+
+========= ============= ======= ============================================
+Address   Name          Reset   Function
+========= ============= ======= ============================================
+0x00+k    WA(k)         0       Weight of tone ``k`` in ``a``
+0x08+k    WB(k)         0       Weight of tone ``k`` in ``b``
+0x10+k    WC(k)         0       Weight of tone ``k`` in ``c``
+0x18      DRAIN_MASK    0xF     Bit ``f``: fiber ``f`` is drained
+========= ============= ======= ============================================
+
+8 Ordering rules
+================
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+=============================================== ===========================
+Case                                            Outcome
+=============================================== ===========================
+Read-modify-write against the next on one sum   Never within 8 cycles
+Accumulation against drain and clear            Drain starts after the last
+                                                write of the window
+Trigger during a shot, clear, wait or drain     Ignored and counted
+Configuration write during a window             Section 4.6
+Spine write during a frame                      Waits until the frame ends
+Drain command before the window closes          Held until it closes
+Packet during reset                             Lost; parser resynchronizes
+Output back-pressure                            Stalls back to the drain
+=============================================== ===========================
