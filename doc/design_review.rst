@@ -1,0 +1,76 @@
+===============================================================================
+Alappuzha-BOTDA design review
+===============================================================================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it in three passes: ordinary operation,
+limits and errors, and budgets. The following table lists every fault that
+was shown, with its fix and the test or run that covers it. Bench runs are
+named as ``BENCH:RUN``, where ``fiber`` is the partition testbench and
+``top`` the top-level testbench.
+
+===== ======== ========================================= ======================================== ================================
+ID    Severity Failing case                              Fix                                      Covered by
+===== ======== ========================================= ======================================== ================================
+DR-1  High     A real tone at fs/8 gives equal power in  Odd-stacked 16-channel bank with a hop   ``fiber:test=tones``, model test
+               tones 1 and 7, because an 8-point DFT of  of 8. Even and odd taps are summed       ``test_tone_centres``
+               a real frame is conjugate-symmetric.      apart and the FFT input is
+                                                         ``W32^n (u - j u')``.
+DR-2  Medium   Eight reciprocals per bin from one        Pipelined reciprocal for the gains,      ``top:test=workload``
+               iterative unit take 64 cycles, against 8. iterative units only once per bin.       (``fit_cycles_per_bin``)
+DR-3  High     Noise-only bins give ``q`` below zero,    Invalid flag with every field            ``top:test=invalid``, model
+               so the peak gain is negative and the      saturated when a sum is zero, ``c`` or   fitter cases
+               square root gets a negative input.        ``q`` is not positive, the shift lies
+                                                         outside the tones, or a field overflows.
+DR-4  High     SRAM contents at power-up are added to    Clear of all four banks through port B   ``fiber:test=reset_mid_window``,
+               by the first window, and a reset in       after every reset, triggers in that      gate-level runs from random
+               mid-window wraps the sums.                time counted as missed.                  states
+DR-5  Medium   Four-entry buffers with a 6-cycle credit  Eight-entry receive buffers with         ``top:test=workload`` on fibers
+               loop give 12 cycles per bin.              pass-through when empty.                 0 and 1
+DR-6  Medium   A reset in mid-packet makes the parser    Marker and length checked against        ``top:test=packets``
+               take a data word as a header. An early    ``tlast`` before acting, drop to
+               ``tlast`` puts a decoder out of step.     ``tlast``, resynchronize on the marker.
+DR-7  Medium   With 1 bin, a drain started at the shot   Last-frame tag through the pipeline,     ``fiber:test=short_windows``
+               count reads sums before their last        drain after the last write, early end
+               writes. An early end in mid-shot gives    at the end of the current shot.
+               bins unequal shot counts.
+DR-8  Medium   A receiver that grants credits at once    Same synchronizer at every level, first  ``fiber:test=reset_skew``
+               loses them when its sender leaves reset   credit 16 cycles after reset.
+               later.
+===== ======== ========================================= ======================================== ================================
+
+2 Second review
+===============
+
+A second reading of the plan raised four cases. The following table keeps
+those that held for the plan and gives the outcome of each.
+
+===== ======== ========================================= ======================================== ================================
+ID    Severity Failing case                              Fix                                      Covered by
+===== ======== ========================================= ======================================== ================================
+SR-1  High     The plan did not say which sample each    Tap ``i`` of branch ``q`` is defined as  Model test ``test_tap_order``
+               tap multiplies. With tap 0 the newest     the sample ``i`` frames older than       against a floating-point filter
+               sample and the plan's formula, taps 0     sample ``q`` of the frame, and the FFT   bank, ``fiber:test=tones``
+               and 1 at 1 and ``cos(pi n / 16)`` give    input ``n`` takes branch ``7 - n``
+               equal power in tones 0 and 1.             (interface specification, section 4.2).
+SR-2  Medium   A reset during an output frame leaves the A reset beat with ``tlast`` is sent      ``top:test=reset_mid_frame``
+               receiver inside the cut packet, which     before the first frame after every
+               joins the next frame.                     reset.
+SR-3  Medium   A weight packet applied while the fitter  Spine writes wait until the fitter is    ``top:test=config_during_frame``,
+               is inside a frame mixes two weight sets   between frames. Fiber ``COEF`` and       ``fiber:test=config_during_window``
+               in one bin. A scale change in mid-window  ``SCALE`` writes act at once and set
+               mixes two scales in every sum.            ``config_written`` in the window header.
+                                                         ``BINS`` and ``SHOTS`` act at the next
+                                                         window.
+===== ======== ========================================= ======================================== ================================
+
+The fourth case, an ADC hold budget that leaves out the H-tree latency, does
+not hold for this design. Port budgets count from the mean clock arrival at
+the registers, which includes the H-tree, so the top's 0 ns minimum on the
+ADC inputs is already relative to the partitions' own clock. The remaining
+difference is the tap spread and the OCV on the branches that are not
+shared, which the partition's negative minimum input delay reserves (see the
+plan, section 7). Flat hold timing at the fast corner is the check.

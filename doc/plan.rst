@@ -1,0 +1,230 @@
+===============================================================================
+Alappuzha-BOTDA implementation plan
+===============================================================================
+
+1 Design
+========
+
+Alappuzha-BOTDA is the probe channelizer and gain fitter of a four-fiber
+Brillouin optical time-domain analysis (BOTDA) interrogator, built in IHP
+SG13G2 for one 105 MHz clock. Each fiber has its own hardened partition,
+``botda_fiber``, placed four times in a strip. The shared logic of the
+central spine, ``botda_spine``, is flat in the top level ``botda``. What is
+seen at the ports and registers is specified in the interface
+specification. This document gives the structure, floorplan, clocking,
+power and test of the implementation, with the main sizes and margins.
+
+The following table gives the main figures.
+
+======================== ==================================================
+Item                     Value
+======================== ==================================================
+Clock                    ``clk``, 9.5238 ns (func), 40 ns (shift)
+Fibers                   4, one partition each
+Tones                    8, at ``(k + 1/2) fs / 16``, 3.28 to 49.2 MHz
+Range bins               1 to 512, 8 samples (about 7.6 m of fiber) each
+Shot                     4,096 cycles (about 3.9 km of fiber)
+Window                   1 to 4,096 shots
+Sums                     4,096 of 32 bits per partition, in four SRAMs
+Fit rate                 one bin per 8 cycles
+Planned cells            15,000 per partition, 16,000 in the spine
+SRAMs                    16 two-port 1024x32, 2 single-port 512x64
+======================== ==================================================
+
+2 Partition
+===========
+
+2.1 Pipeline
+------------
+
+The units of the partition are listed below in data-flow order. Each is one
+module.
+
+================= =========================================================
+Unit              Function
+================= =========================================================
+fiber_sequencer   Triggers, shots, frames, windows, drain and clear control
+fiber_fir         Eight-branch polyphase FIR, even and odd taps summed apart
+fiber_fft         Twiddle and streaming 8-point FFT, one tone a cycle
+fiber_power       Squared magnitude with scale, 20 bits
+fiber_accum       Read-modify-write of the sums, clear and drain
+fiber_chain       Chain ports, receive buffers, credits, command decode
+fiber_regs        Configuration registers
+================= =========================================================
+
+The accumulator reads a sum at edge E0, registers the SRAM read data at its
+pins at E1, registers the sum at E2 and writes it at E3. The same address
+recurs after 8 cycles at the earliest, so the read-modify-write needs no
+bypass. The SRAM access takes about 79% of the period at the slow corner,
+so no logic lies between the SRAM's output pins and the first register.
+
+2.2 Sizing of ``TAPS``
+----------------------
+
+``TAPS`` is set at the first synthesis so that four partitions and the
+spine come nearest 76,000 cells. The counts are in the run record of that
+synthesis.
+
+3 Chain
+=======
+
+3.1 Credits and buffers
+-----------------------
+
+A drain flit takes its credit when its SRAM read is issued, two cycles
+before its output register, and the credit comes back from the next
+receiver three cycles after the flit leaves the output register (one cycle
+in the receiver's input register, one to leave its buffer and one in the
+credit register). The loop is therefore 6 cycles. A receive buffer must
+hold at least 6 entries to sustain one flit a cycle. It holds 8, so that a
+buffer that passes a flit straight through when empty still keeps two
+entries of slack, and a credit counter of 4 bits covers it.
+
+3.2 Reset release
+-----------------
+
+Every level releases its reset through the same two-flop synchronizer, so
+two levels leave reset at most one cycle apart, plus the skew of ``rst_n``
+at their pins. A receiver grants its first credit 16 cycles after its own
+release, which covers any sender that leaves reset up to 15 cycles later.
+
+3.3 Drain latency
+-----------------
+
+A sum read from an outer partition reaches the fitter's input register at
+E6, six edges after its read address is sampled (interface specification,
+section 5.3). Both inner-partition hops are a pass-through of an empty
+buffer.
+
+4 Spine
+=======
+
+The spine holds ``spine_axis_rx`` (configuration parser), ``spine_chain``
+(both chain endpoints and the drain scheduler), ``spine_fitter``,
+``spine_result`` (result ping-pong and output stream) and ``spine_regs``
+(weights and settings). Back-pressure on ``m_axis_`` stalls the result
+stream, then the fitter, then the chain credits, and last the drain.
+
+5 Floorplan
+===========
+
+5.1 Partition
+-------------
+
+The partition's width is set by its SRAM rows. Each row holds two SRAMs of
+685.49 um and a gap of 79 um, so the partition is 1,450 um wide. The two
+rows take 2 x 385.37 um of its height, and the logic band between them
+takes the rest. The band's height ``h`` follows from the utilization
+target of 52%, counted as standard-cell area over core area less the
+macros, where the free area holds the band and the two gaps between the
+SRAMs:
+
+    free area = 1450 h + 2 x 79 x 385.37 um2 = 1450 h + 60,888 um2
+
+    h = (cell area / 0.52 - 60,888 um2) / 1450 um
+
+With the planned band of 400 um the partition is 1,450 um by 1,171 um. The
+band's height is fixed at RTL freeze from the frozen RTL's cell area.
+
+The north SRAMs are placed R0 and the south SRAMs MX, so that every SRAM
+pin faces the logic band and no chain signal crosses a macro. The ADC bus
+and the scan ports enter in the south gap and the clock in the north gap.
+The chain pins sit on the west (inner) and east (outer) edges at the height
+of the band, each ``ochn_`` bit at the height of its ``ichn_`` bit, so that
+copies placed side by side, mirrored or not, face each other across the
+channel.
+
+5.2 Top
+-------
+
+The strip holds, from west to east, fiber 0 (MY), fiber 1 (MY), the spine,
+fiber 2 (R0) and fiber 3 (R0). The channels between two partitions are
+40 um wide and the spine keeps 20 um from its neighbours. The following
+table derives the width.
+
+============================== ==========
+Item                           Width (um)
+============================== ==========
+Four partitions                5,800
+Spine                          850
+Two channels between fibers    80
+Two spine clearances           40
+Ring and margin, both sides    80
+Total                          6,850
+============================== ==========
+
+A north band of about 100 um holds the power ring, the H-tree trunk and its
+buffers, and the stream and clock ports at the centre. The strip is about
+1,310 um high.
+
+6 Clock
+=======
+
+The clock enters at the centre of the north edge. The H-tree runs on
+TopMetal2 (horizontal) and TopMetal1 (vertical) in tracks left free by the
+top grid, from the root buffer to one tap above each partition's clock pin
+and one for the spine. The following table gives the tap positions from the
+west edge of the strip.
+
+========== ====== ===============================================
+Tap        x (um) Distance from the root (um)
+========== ====== ===============================================
+Fiber 0    765    2,660
+Fiber 1    2,255  1,170
+Spine      3,425  0
+Fiber 2    4,595  1,170
+Fiber 3    6,085  2,660
+========== ====== ===============================================
+
+The west and east branch buffers sit midway between their two taps, 1,915
+um from the root and 745 um from each tap. The spine branch is matched to
+them in stages and load. Every branch uses the same cells, and the arrival
+spread of the taps must stay within 100 ps at the slow corner.
+
+Each partition builds its own tree from its clock pin, and its timing views
+give that latency. The top builds the spine's tree from its tap to the same
+latency. Insertion delay is at most 5.1 ns from the clock port to every
+flop and SRAM clock pin, and skew at most 0.6 ns across all of them.
+
+7 Timing
+========
+
+7.1 Corners and margins
+-----------------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with a derate of 5% early and late on cells and nets, 0.3 ns
+of setup uncertainty and 0.05 ns of hold uncertainty.
+
+7.2 Chain hops
+--------------
+
+A chain hop launches and captures on clock branches that share only the
+root. About 2 ns of latency on each side is not common, so OCV costs about
+0.2 ns of hold at the slow corner and 0.1 ns at the fast one. With the tap
+spread of 0.1 ns and the hold uncertainty of 0.05 ns, a hop needs about
+0.35 ns of hold margin at the slow corner. Each partition reserves it with
+registers at its pins and a negative minimum input delay on every chain and
+ADC input, and flat timing with extracted parasitics across both levels
+confirms it.
+
+8 Test
+======
+
+Every flop is a muxed-D scan flop. Each partition has four chains and the
+spine four, so the top has 20 chains. Chains are stitched by location after
+global placement and balanced within 5%. In ``shift`` (``scan_en`` and
+``test_mode`` at 1), every clock gate is forced on, the reset synchronizers
+are bypassed and the SRAM memory enables are held low.
+
+9 Power
+=======
+
+Each partition has Metal1 rails, Metal5 straps over the SRAM rows that
+cross the SRAMs' Metal4 supply pins, and TopMetal1 straps over the whole
+partition, which are its supply pins. The top has a ring and TopMetal2
+straps over the strip that join the partitions' TopMetal1 pins, and the
+spine has its own Metal1, Metal5 and TopMetal1 grid. The supply is fed
+along the north and south edges of the ring. The static IR drop limit of 3%
+per rail is shared out as 1.5% in a partition and 1.5% in the top, because
+the two drops add.
