@@ -159,12 +159,14 @@ first one after reset count as 0.
 
 Let ``x(t)`` be the sample stream and let frame ``m`` be ``x(8m)`` to
 ``x(8m + 7)``, counted from a trigger event as in section 4.1. The
-prototype filter ``h(n)``, ``n`` = 0 to ``8 TAPS - 1``, is held in the
-``COEF`` registers. Branch ``q`` (0 to 7) takes sample ``q`` of each frame,
-and its tap ``i`` (0 to ``TAPS - 1``) multiplies the sample ``i`` frames
-older:
+prototype filter ``h(d)``, ``d`` = 0 to ``8 TAPS - 1``, is held in the
+``COEF`` registers, where ``h(d)`` multiplies the sample ``d`` cycles older
+than the newest sample of the frame. Branch ``q`` (0 to 7) takes sample
+``q`` of each frame, and its tap ``i`` (0 to ``TAPS - 1``) multiplies the
+sample ``i`` frames older, which lies ``8i + 7 - q`` cycles before the
+newest sample:
 
-    p(q, i) = s(i) * h(8i + q) * x(8(m - i) + q)
+    p(q, i) = s(i) * h(8i + 7 - q) * x(8(m - i) + q)
 
 where ``s(i)`` is -1 when ``floor(i / 2)`` is odd and +1 otherwise. The
 products are exact (28 bits). The branch sums are
@@ -203,10 +205,15 @@ with these exact rules, where ``K = 11585``:
 and so on. ``Z(p)`` is tone ``2p`` for ``p`` = 0 to 3 and tone
 ``2(7 - p) + 1`` for ``p`` = 4 to 7.
 
-Tone ``k`` is then the output of the prototype modulated to the centre
-frequency ``(k + 1/2) fs / 16``, sampled at the newest sample of the frame,
-so a real input tone at that frequency appears in tone ``k`` only, apart from
-the prototype's leakage.
+Tone ``k`` is then ``2^-12`` times the output of the prototype modulated
+to the centre frequency ``(k + 1/2) fs / 16``, taken at the newest sample
+``t0`` of the frame, apart from rounding:
+
+    Y(k) = sum over d of h(d) x(t0 - d) exp(-j pi (2k + 1) d / 16)
+
+Even tones equal ``Y(k)`` and odd tones its complex conjugate, which has the
+same power. A real input tone at a centre frequency therefore appears in its
+own tone only, apart from the prototype's leakage.
 
 4.3 Power
 ---------
@@ -238,11 +245,14 @@ banks, all four in parallel, which takes 1,024 cycles. The first window then
 opens.
 
 When a window opens, the partition latches ``BINS`` and ``SHOTS``, clears
-its shot and missed-trigger counts and its flags, and adds one to its window
-number (the first window after reset is number 1, and the number wraps
+its shot count and its flags, and adds one to its window number (the first window after reset is number 1, and the number wraps
 after 255). The window closes at the end of the shot in which the shot count
 reaches ``SHOTS + 1``, or, after an end-of-window command, at the end of the
 current shot, or at once if no shot is in progress.
+
+The missed-trigger count is cleared by the reset and when the header flit
+of a drain is formed, so a trigger missed during the clear or a drain is
+reported with the next window.
 
 A closed window waits for a drain command. A drain command that arrives
 before the window closes is held and acts when the window closes. The drain
@@ -410,7 +420,138 @@ positive, the shift lies outside 0 to 7 tones, or a field overflows.
 6.5 Fitter arithmetic
 ---------------------
 
-To be completed with the fitter.
+The fitter works on the reciprocal gains ``y(k) = 1 / S(k)`` of the eight
+tones of a bin. Near a Lorentzian gain peak they follow a parabola in the
+tone number ``x``:
+
+    y = q (1 + 4 (x - x0)^2 / w^2) = a + b x + c x^2
+
+The host loads the rows of the least-squares solution for ``a``, ``b`` and
+``c`` into the weights, so each coefficient is a weighted sum of the
+``y(k)``. The shift, peak gain and linewidth then follow from
+
+    x0 = -b / (2 c),    q = a - b^2 / (4 c),    G = 1 / q,    w = 2 sqrt(q / c)
+
+with ``x0`` and ``w`` in tones and ``G`` in sum units. Every step below is
+integer arithmetic. ``floor`` rounds toward minus infinity, ``>>`` on a
+signed number is ``>>>``, and ``log2`` of a positive integer is the
+position of its leading one.
+
+6.5.1 Result word
+~~~~~~~~~~~~~~~~~
+
+The following table gives the fields of the 64-bit result. An invalid
+result has all 64 bits set.
+
+======= ========== ==========================================================
+Bits    Field      Format
+======= ========== ==========================================================
+63:48   shift      ``x0 * 2^13``, unsigned, 0 to 57,344 (0 to 7 tones)
+47:32   gain       ``{e[4:0], m[10:0]}``, ``G = (1 + m / 2^11) * 2^e``
+31:16   linewidth  ``w * 2^12``, unsigned (below 16 tones)
+15:0    residual   ``{e[6:0], m[8:0]}``, ``R = (1 + m / 2^9) * 2^(e - 96)``,
+                   and 0 for a residual of exactly zero
+======= ========== ==========================================================
+
+The residual ``R`` is the sum over the tones of ``(y(k) - a - b k -
+c k^2)^2``, in units of 1/sum^2.
+
+6.5.2 Weights
+~~~~~~~~~~~~~
+
+``WA(k)``, ``WB(k)`` and ``WC(k)`` are signed 16-bit numbers with 14, 15 and
+18 fraction bits. The host converts a row value ``v`` with ``F`` fraction
+bits into the code ``floor(v * 2^F + 1/2)``, clamped to -32,768 to 32,767.
+The following table gives the codes of the ordinary least-squares rows
+(equal weight on every tone), whose largest values are 0.708, 0.375 and
+0.042.
+
+===== ======== ======== ========
+Tone  WA       WB       WC
+===== ======== ======== ========
+0     11605    -12288   10923
+1     6144     -3316    1560
+2     2048     2926     -4681
+3     -683     6437     -7802
+4     -2048    7217     -7802
+5     -2048    5266     -4681
+6     -683     585      1560
+7     2048     -6827    10923
+===== ======== ======== ========
+
+6.5.3 Reciprocals
+~~~~~~~~~~~~~~~~~
+
+Each nonzero sum ``S`` is normalized and inverted with a table seed and
+one Newton step:
+
+    e  = log2 S                                   (0 to 31)
+    m  = floor(S * 2^(15 - e))                    (2^15 to 2^16 - 1)
+    r0 = T(floor(m / 2^8) - 128)                  (257 to 510)
+    d  = (2^24 - m * r0) >> 7                     (signed, |d| < 2^10)
+    R  = 128 r0 + ((r0 * d) >> 10)                (2^15 to 2^16 - 1)
+
+The seed table has 128 entries ``T(i) = floor(2^17 / (257 + 2 i) + 1/2)``,
+which is the reciprocal of the centre of interval ``i`` of ``m``. Bit 8 of
+every entry is 1 and is not stored. ``R`` lies within 3 units of
+``2^31 / m``.
+
+The bin then takes the block exponent ``E``, the smallest ``e`` of its
+eight sums, and aligns every reciprocal to it:
+
+    Y(k) = floor(R(k) / 2^(e(k) - E))             (0 to 2^16 - 1)
+
+so that ``y(k)`` is ``Y(k) * 2^-(E + 16)``.
+
+6.5.4 Coefficients
+~~~~~~~~~~~~~~~~~~
+
+The weighted sums are exact (35 bits, signed) and are then truncated to
+25 bits:
+
+    A = (sum over k of WA(k) Y(k)) >> 10          a = A * 2^-(E + 20)
+    B = (sum over k of WB(k) Y(k)) >> 10          b = B * 2^-(E + 21)
+    C = (sum over k of WC(k) Y(k)) >> 10          c = C * 2^-(E + 24)
+
+The divisions use ``div(N, D, n) = floor(N * 2^(n - 1) / D)``, which is
+defined for ``0 <= N < 2 D`` and takes ``n`` restoring steps.
+
+6.5.5 Fields and validity
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps below are taken in order. The first condition that holds makes
+the result invalid, and no later step is evaluated.
+
+1. Any ``S(k)`` is 0.
+2. ``C <= 0`` (``c`` is not positive).
+3. ``B > 0`` or ``-B >= 2 C`` (the shift is below 0 or at least 8 tones).
+   Otherwise ``P = div(-B, C, 21)``, which is ``x0 * 2^18``, and the shift
+   field is ``P >> 5``.
+4. The shift field is above 57,344 (the shift is beyond 7 tones).
+5. ``Q = A + ((B * P) >> 20)`` is 0 or negative (``q`` is not positive).
+   ``Q`` is ``q * 2^(E + 20)``.
+6. ``Q >= 4 C`` (the linewidth is 16 tones or more). Otherwise
+   ``Z = div(Q, 2 C, 21)`` and the linewidth field is
+   ``floor(sqrt(Z * 2^11))``.
+7. The gain exponent ``g`` is outside 0 to 31. With ``n = log2 Q`` and
+   ``V = div(2^n, Q, 13)``, ``g`` is ``E + 20 - n`` and the mantissa is 0
+   when ``V = 2^12``, and otherwise ``g`` is ``E + 19 - n`` and the
+   mantissa is ``V - 2^11``.
+8. Any tone error ``r(k)`` is beyond -32,767 to 32,767, where
+
+       F(k) = 16 A + 8 k B + k^2 C
+       r(k) = (256 Y(k) + 128 - F(k)) >> 8
+
+   is the misfit of tone ``k`` in units of ``2^-(E + 16)``, rounded.
+
+The residual field follows from ``U``, the sum of the eight ``r(k)^2``
+(below 2^33). It is 0 when ``U`` is 0. Otherwise, with ``p = log2 U``, its
+exponent is ``64 + p - 2 E`` (2 to 96) and its mantissa is
+``floor(U * 2^(9 - p)) - 2^9``.
+
+Step 3 keeps ``P`` below 2^21 and step 6 keeps ``Z`` below 2^21, so the
+shift and linewidth fields fit in 16 bits. ``P`` carries 5 bits below the
+shift field because ``Q`` is the small difference of two large terms.
 
 7 Registers
 ===========
