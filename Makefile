@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis and layout of the fiber partition
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FIBER         = build/botda_fiber
+FIBER_FLOW    = flow/botda_fiber
+FIBER_CONFIG  = $(FIBER_FLOW)/config.mk
+FIBER_SDC     = constraints/botda_fiber.sdc
+FIBER_RESULTS = $(FIBER)/layout/results/ihp-sg13g2/botda_fiber/base
+FIBER_LOGS    = $(FIBER)/logs
+FIBER_REPORTS = $(FIBER)/reports
+STAMPS        = $(FIBER)/stamps
+RUNS          = build/flow/runs.txt
+
+# The RTL files come from the design description, unless a list is given.
+FIBER_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda_fiber.json'))['files']))")
+
+# Every run of the partition is held to its own cores, so that runs repeat.
+FIBER_CPUS ?= 4-7
+FIBER_PIN   = taskset -c $(FIBER_CPUS)
+
+KIT_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
+FIBER_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+             $(SRAM_VIEW)/lef/$(SRAM_NAME).lef
+
+.PHONY: synth-fiber floorplan-fiber global-place-fiber place-fiber ci-flow clean-fiber FORCE
+
+synth-fiber:        $(FIBER)/synth.v
+floorplan-fiber:    $(FIBER)/floorplan.def
+global-place-fiber: $(FIBER)/global_place.def
+place-fiber:        $(FIBER)/place.def
+ci-flow:            global-place-fiber
+
+# $(call logged,FILE): output to FILE, and its tail on failure
+logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# $(call stamp,NAME,FILES,WORDS,AFTER): a stamp whose date moves only when the
+# content of FILES or the WORDS change, so a stage reruns on content alone.
+define stamp
+$(STAMPS)/$(1).sha256: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Pads, tristate drivers, latches, delay cells and both gating cells are
+# barred. Scan flops are barred too, because the layout swaps them in.
+SYNTH_DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* \
+                       sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* \
+                       sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+SYNTH_INPUTS = $(FIBER_RTL) $(FIBER_SDC) tools/synth.tcl tools/tools.mk
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)))
+
+$(FIBER)/synth.v: $(STAMPS)/synth.sha256
+	$(if $(strip $(FIBER_RTL)),,$(error No RTL files for botda_fiber))
+	@mkdir -p $(FIBER_LOGS) $(FIBER_REPORTS)
+	DESIGN_NAME=botda_fiber \
+	VERILOG_FILES="$(FIBER_RTL)" \
+	SDC_FILE=$(FIBER_SDC) \
+	SLOW_LIB_FILES="$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib" \
+	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	PLATFORM_DIR=$(KIT_DIR) \
+	SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(FIBER_REPORTS) \
+	NUM_CORES=$(THREADS) \
+	$(FIBER_PIN) $(SYNTHESIZE) $(call logged,$(FIBER_LOGS)/synth.log)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ------------------------------------------------------------------------------
+FLOORPLAN_INPUTS = $(FIBER)/synth.v $(FIBER_SDC) $(FIBER_CONFIG) tools/tools.mk \
+                   $(addprefix $(FIBER_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl \
+                   tracks.tcl fastroute.tcl rows.tcl pdn.tcl supply_pins.tcl)
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(THREADS),$(FIBER)/synth.v))
+
+$(FIBER)/floorplan.def: $(STAMPS)/floorplan.sha256
+	@mkdir -p $(FIBER_RESULTS) $(FIBER_LOGS)
+	cp $(FIBER)/synth.v $(FIBER_RESULTS)/1_2_yosys.v
+	cp $(FIBER_SDC) $(FIBER_RESULTS)/1_2_yosys.sdc
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-1_synth do-floorplan) $(call logged,$(FIBER_LOGS)/floorplan.log)
+	ODB_FILE=$(FIBER_RESULTS)/2_floorplan.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,floorplan_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Global placement and scan stitching
+# ------------------------------------------------------------------------------
+# The stage is checked in the layout's own constraints and in both sign-off
+# modes: constraints that match nothing, unconstrained endpoints, macros and
+# supply pins.
+GLOBAL_PLACE_INPUTS = $(FIBER_RESULTS)/2_floorplan.odb $(FIBER_RESULTS)/2_floorplan.sdc \
+                      $(FIBER_SDC) $(FIBER_CONFIG) tools/tools.mk \
+                      $(addprefix $(FIBER_FLOW)/,scan_stitch.tcl checks.tcl report.tcl)
+
+$(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS),$(THREADS),$(FIBER)/floorplan.def))
+
+$(FIBER)/global_place.def: $(STAMPS)/global_place.sha256
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) \
+	  $(call logged,$(FIBER_LOGS)/global_place.log)
+	for mode in layout func shift; do \
+	  if [ $$mode != layout ]; then export SIGNOFF_MODE=$$mode; fi; \
+	  CHECK_STAGE=3_3_place_gp \
+	    $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/checks.tcl,checks_global_place_$$mode) \
+	    $(call logged,$(FIBER_LOGS)/checks_global_place_$$mode.log); \
+	done
+	$(call report,3_3_place_gp,2_floorplan.sdc,global_place)
+	ODB_FILE=$(FIBER_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_place_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Placement through detailed placement
+# ------------------------------------------------------------------------------
+PLACE_INPUTS = $(FIBER_RESULTS)/3_3_place_gp.odb $(FIBER_CONFIG) tools/tools.mk \
+               $(addprefix $(FIBER_FLOW)/,checks.tcl report.tcl picture.tcl)
+
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(THREADS),$(FIBER)/global_place.def))
+
+$(FIBER)/place.def: $(STAMPS)/place.sha256
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
+	  $(call logged,$(FIBER_LOGS)/place.log)
+	CHECK_STAGE=3_place CHECK_LEGAL=1 \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/checks.tcl,checks_place) \
+	  $(call logged,$(FIBER_LOGS)/checks_place.log)
+	$(call report,3_place,3_place.sdc,place)
+	ODB_FILE=$(FIBER_RESULTS)/3_place.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,place_def) > /dev/null
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(FIBER_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(FIBER)/place.png \
+	  $(FIBER_PIN) openroad -no_init -no_splash -exit $(FIBER_FLOW)/picture.tcl $(call logged,$(FIBER_LOGS)/picture.log)
+
+# $(call report,STAGE,SDC,NAME): timing and size of a stage, and its line in the run record
+report = REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_NAME=$(3) REPORT_DIR=$(abspath $(FIBER_REPORTS)) \
+         REPORT_RUNS=$(abspath $(RUNS)) REPORT_SOURCE=$$(sha256sum $(FIBER)/synth.v | cut -c1-12) \
+         $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/report.tcl,report_$(3)) \
+         $(call logged,$(FIBER_LOGS)/report_$(3).log)
+
+clean-fiber:
+	rm -rf $(FIBER)

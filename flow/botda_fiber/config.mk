@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# config.mk : layout settings of the fiber partition
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME         = botda_fiber
+export PLATFORM            = ihp-sg13g2
+export DESIGN_DIR          = flow/botda_fiber
+export WORK_HOME           = build/botda_fiber/layout
+export SDC_FILE            = constraints/botda_fiber.sdc
+export SYNTH_NETLIST_FILES = build/botda_fiber/synth.v
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS       = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_SLOW_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS   = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS        = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export LOAD_ADDITIONAL_FILES = 0
+
+export CORNERS = slow fast
+
+# Scan flops stay usable, since the scan swap needs them after synthesis.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                        sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Two rows of SRAMs on the north and south edges with a 79 um gap in each row,
+# and the logic in the band between them. The outline is a whole number of
+# sites and rows, so that the core fills the die and the SRAMs lie flush with
+# its edges. The band is 401 um until the RTL is frozen, and then
+# CORE_UTILIZATION takes its place and outline.tcl derives it.
+export DIE_AREA  = 0 0 1450.08 1171.80
+export CORE_AREA = 0 0 1450.08 1171.80
+
+export PRE_FLOORPLAN_TCL  = flow/botda_fiber/outline.tcl
+export FOOTPRINT_TCL      = flow/botda_fiber/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/botda_fiber/scan_swap.tcl
+export MAKE_TRACKS        = flow/botda_fiber/tracks.tcl
+export FASTROUTE_TCL      = flow/botda_fiber/fastroute.tcl
+export TAPCELL_TCL        = flow/botda_fiber/rows.tcl
+export PDN_TCL            = flow/botda_fiber/pdn.tcl
+export POST_PDN_TCL       = flow/botda_fiber/supply_pins.tcl
+
+# The 40 um side halos of two neighbours cover the whole gap, which keeps the
+# logic in the band. The 12 um above and below leave the SRAM pins room.
+export MACRO_PLACE_HALO   = 40 12
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.70
+export POST_GLOBAL_PLACE_TCL = flow/botda_fiber/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

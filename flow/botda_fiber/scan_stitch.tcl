@@ -1,0 +1,216 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains stitched by placed location
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes a cell whose output drives nothing any more, and so on up its inputs.
+proc remove_if_unread {inst} {
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} {
+        return
+      }
+      lappend outputs $net
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+  foreach net $inputs {
+    set driver [driver_of $net]
+    if {[$net getITermCount] == 1 && $driver ne "NULL"} {
+      remove_if_unread [$driver getInst]
+    }
+  }
+}
+
+# Each scan port gets a buffer of its own, placed in the row nearest the pin,
+# as buffer_ports gave the other ports before the chains existed.
+proc port_buffer {master name port_net inner_net input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [expr {$input ? $port_net : $inner_net}]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect [expr {$input ? $inner_net : $port_net}]
+    }
+  }
+
+  set pin [lindex [$port_net getBTerms] 0]
+  set x [[$pin getBBox] xMin]
+  set y [[$pin getBBox] yMin]
+  set nearest ""
+  foreach row [$block getRows] {
+    set distance [expr {abs([[$row getBBox] yMin] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set row_y [[$row getBBox] yMin]
+    }
+  }
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+}
+
+proc unique_net {name} {
+  set block [ord::get_db_block]
+  while {[$block findNet $name] ne "NULL"} {
+    append name _scan
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+set flops {}
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend flops $inst
+
+  # A synchronizer's first stage loads a constant. No chain may end on it.
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL"} {
+    set driver [driver_of $data]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend first_stages $inst
+    }
+  }
+}
+
+set inputs  [ports_matching scan_in*]
+set outputs [ports_matching scan_out*]
+set chains  [llength $inputs]
+if {$chains == 0 || $chains != [llength $outputs]} {
+  utl::error FLW 920 "Scan ports do not pair: $inputs / $outputs."
+}
+
+# ------------------------------------------------------------------------------
+# Order
+# ------------------------------------------------------------------------------
+# The flops are visited in columns, up one column and down the next, and the
+# visit is cut into chains of equal length.
+set core [$block getCoreArea]
+set column_width [expr {40.0 * $dbu}]
+
+set keyed {}
+foreach inst $flops {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set column [expr {int(($x - [$core xMin]) / $column_width)}]
+  set height [expr {$column % 2 ? -$y : $y}]
+  lappend keyed [list $column $height $x $inst]
+}
+set ordered {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+  lappend ordered [lindex $item 3]
+}
+
+set total [llength $ordered]
+set chain_flops {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last  [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $ordered $first $last]
+  if {[lindex $members end] in $first_stages} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  lappend chain_flops $members
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
+
+foreach input $inputs output $outputs members $chain_flops {
+
+  # Chain input
+  set port [$block findBTerm $input]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [unique_net $input]
+    $port connect $port_net
+  }
+  if {[$port_net getITermCount] > 0} {
+    utl::error FLW 922 "$input already has loads."
+  }
+  set net [unique_net ${input}_buffered]
+  port_buffer $buffer_master ${input}_buffer $port_net $net 1
+
+  # Flop to flop
+  foreach inst $members {
+    [$inst findITerm SCD] connect $net
+    set net [net_of [$inst findITerm Q] [$inst getName]_q]
+  }
+
+  # Chain output. The constant that the netlist drove there is removed.
+  set port [$block findBTerm $output]
+  set old_net [$port getNet]
+  if {$old_net ne "NULL"} {
+    set driver [driver_of $old_net]
+    $port disconnect
+    if {$driver ne "NULL"} {
+      remove_if_unread [$driver getInst]
+    } elseif {[$old_net getITermCount] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set port_net [unique_net $output]
+  $port connect $port_net
+  port_buffer $buffer_master ${output}_buffer $port_net $net 0
+
+  puts $record "$input $output [llength $members]"
+  foreach inst $members {
+    puts $record "  [$inst getName]"
+  }
+}
+close $record
+global_connect
+
+utl::info FLW 921 "Scan chains: [lmap members $chain_flops { llength $members }] flops,\
+ [llength $first_stages] synchronizer first stages kept off the chain ends."
