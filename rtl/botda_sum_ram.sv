@@ -12,8 +12,9 @@ module botda_sum_ram (
   input  logic [31:0] write_data
 );
 
-  logic port_a_enable;
-  logic port_b_enable;
+  logic        port_a_enable;
+  logic        port_b_enable;
+  logic [31:0] port_b_unused;
 
   // memory enables held low during scan shift
   assign port_a_enable = read_enable & ~test_mode;
@@ -44,7 +45,7 @@ module botda_sum_ram (
     .B_ADDR      (write_address),
     .B_DIN       (write_data),
     .B_DLY       (1'b1),
-    .B_DOUT      (),
+    .B_DOUT      (port_b_unused),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
