@@ -245,17 +245,22 @@ banks, all four in parallel, which takes 1,024 cycles. The first window then
 opens.
 
 When a window opens, the partition latches ``BINS`` and ``SHOTS``, clears
-its shot count and its flags, and adds one to its window number (the first window after reset is number 1, and the number wraps
-after 255). The window closes at the end of the shot in which the shot count
-reaches ``SHOTS + 1``, or, after an end-of-window command, at the end of the
-current shot, or at once if no shot is in progress.
+its shot count and its flags, and adds one to its window number (the first window after reset is number 1, and 255 is followed by
+0). Writes to ``BINS`` and ``SHOTS`` during the clear therefore set the
+first window. The window closes at the end of the shot in which the shot
+count reaches ``SHOTS + 1``, or, after an end-of-window command, at the end
+of the current shot. With no shot in progress it closes once the frames
+already in the pipeline have been written, which takes at most 32 cycles.
+The closing is always marked by a last-frame tag that reaches the
+accumulator after the window's last write.
 
 The missed-trigger count is cleared by the reset and when the header flit
 of a drain is formed, so a trigger missed during the clear or a drain is
 reported with the next window.
 
 A closed window waits for a drain command. A drain command that arrives
-before the window closes is held and acts when the window closes. The drain
+before the window closes, or during the clear or a drain, is held and acts
+when the window closes, and several held commands act as one. The drain
 sends one header flit and then the sums of bins 0 to ``BINS`` (as latched)
 in index order, the last one tagged, and writes zero to each word after
 reading it. When the last sum has been read, the next window opens.
@@ -265,9 +270,11 @@ reading it. When the last sum has been read, the next window opens.
 
 A write to ``COEF`` or ``SCALE`` takes effect at once. If it arrives while a
 window is open, the window's flag ``config_written`` is set, because sums of
-that window may mix two settings. A write to ``BINS`` or ``SHOTS`` takes
-effect when the next window opens. A write to ``CONTROL`` with bit 0 set is
-an end-of-window command.
+that window may mix two settings. The flag is set even when the value does
+not change. A write to ``BINS`` or ``SHOTS`` takes effect when the next
+window opens. A write to ``CONTROL`` with bit 0 set is an end-of-window
+command. It sets ``early_end`` when it arrives while the window is open and
+its end is not already pending, and it is ignored at any other time.
 
 5 Chain
 =======
@@ -316,10 +323,15 @@ The spine sends the commands for fibers 0 and 1 down the west chain and
 those for fibers 2 and 3 down the east chain. A partition acts on a command
 whose fiber field is its own ``fiber_id``. An inner partition (fiber 1 or 2)
 forwards the whole command when the field names its outer neighbour (fiber
-0 or 3), and every other command is dropped. An inner partition forwards
+0 or 3), and every other command is dropped. The inner partition forwards
+the head and the number of data flits that its operation expects without
+checking their contents, and the outer partition's decoder applies the rules
+of section 5.1. A head with operation 2 or 3 is dropped where it is first
+decoded. An inner partition forwards
 every drain flit that arrives at its outer edge to its inner edge. Drain
 flits of the inner partition's own window and forwarded flits never
 interleave within a window, because the spine drains one fiber at a time.
+Should both be ready, the partition's own drain goes first.
 
 5.3 Drain latency
 -----------------
@@ -371,14 +383,24 @@ arrives, whatever ``tlast`` is.
 A fiber packet becomes ``COUNT`` write commands on the fiber's chain. A
 spine packet is written only while the fitter is between frames, so that no
 frame mixes two sets of weights. ``s_axis_tready`` is low while a packet is
-being sent down a chain or is waiting for the fitter.
+being sent down a chain or is waiting for the fitter. The parser has an
+input register, so ``s_axis_tready`` falls one cycle after the last word of
+a good packet, and one more word can be accepted and held.
+
+Write ``k`` of a packet goes to address ``address + k``, a 9-bit sum. An
+address beyond a target's registers is ignored. Words dropped while the
+parser resynchronizes after a reset are not counted. A bad packet is
+counted once, when it is found bad, and a header word with ``tlast`` is a
+bad packet.
 
 6.2 Drain schedule
 ------------------
 
 The spine drains the fibers whose bit in ``DRAIN_MASK`` is set, one at a
 time, in the order 0, 1, 2, 3 and round again. It sends a drain command to
-fiber ``f`` and waits for that fiber's last sum before it sends the next one.
+fiber ``f`` and waits until the fitter has taken that fiber's last sum before
+it sends the next one. At a command boundary on one chain, a drain command
+goes ahead of a write command.
 
 6.3 Result stream
 -----------------
@@ -395,7 +417,8 @@ H1      ``{shots[12:0], missed[8:0], 00, dropped[7:0]}``
 R       Result bits 63 to 32, then bits 31 to 0, for each bin in order
 ======= ====================================================================
 
-``bins`` is the number of bins in the frame. ``flags[1:0]`` are the
+``bins`` is the number of results in the frame. Frames leave in the order
+in which their result SRAM finished filling. ``flags[1:0]`` are the
 fiber's header flags, ``flags[5]`` is ``reset`` and the others are 0.
 ``dropped`` is the number of packets dropped since the last frame header
 (saturating at 255).
@@ -604,5 +627,8 @@ Configuration write during a window             Section 4.6
 Spine write during a frame                      Waits until the frame ends
 Drain command before the window closes          Held until it closes
 Packet during reset                             Lost; parser resynchronizes
+Drain command and write command on one chain    Drain command first
+Own drain flit and forwarded flit               Own drain flit first
+Several drain commands before a window closes   Act as one
 Output back-pressure                            Stalls back to the drain
 =============================================== ===========================

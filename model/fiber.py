@@ -10,7 +10,7 @@ from typing import NamedTuple
 # Sizes
 # =============================================================================
 
-TAPS          = 6
+TAPS          = 4
 BRANCHES      = 8
 TONES         = 8
 SHOT_CYCLES   = 4096
@@ -324,16 +324,29 @@ def encode_commands(commands):
 
 
 def route_commands(flits, fiber_id):
-    """(own commands, flits forwarded to the outer edge) of a partition."""
+    """(own commands, flits forwarded to the outer edge) of a partition.
+
+    Forwarding cuts through: a head for the outer fiber with operation 0 or 1
+    is passed on at once, followed by the data flits that its operation
+    expects, and a head that arrives earlier ends the forwarding. The outer
+    decoder then drops what is cut or malformed.
+    """
     outer = {1: 0, 2: 3}.get(fiber_id)
-    own = []
+    own = [command for command in decode_commands(flits) if command[1] == fiber_id]
     forwarded = []
-    for command in decode_commands(flits):
-        if command[1] == fiber_id:
-            own.append(command)
-        elif command[1] == outer:
-            forwarded.append(command)
-    return own, encode_commands(forwarded)
+    expected = 0
+    for flit in flits:
+        if flit >> 15:
+            expected = 0
+            fiber = (flit >> 13) & 3
+            operation = (flit >> 11) & 3
+            if fiber == outer and operation in (OP_WRITE, OP_DRAIN):
+                forwarded.append(flit)
+                expected = 2 if operation == OP_WRITE else 0
+        elif expected:
+            forwarded.append(flit)
+            expected -= 1
+    return own, forwarded
 
 
 # =============================================================================

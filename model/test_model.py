@@ -197,8 +197,8 @@ def test_fiber_registers():
     registers = fiber.FiberRegisters()
     assert registers.write(0x00, 0xFFFF) is None and registers.bins == 511
     assert registers.write(0x02, 0x0025) == "config" and registers.scale == 5
-    assert registers.write(0x6F, 0x8000) == "config" and registers.coefficients[47] == -32768
-    assert registers.write(0x70, 0x0001) is None
+    assert registers.write(0x5F, 0x8000) == "config" and registers.coefficients[31] == -32768
+    assert registers.write(0x60, 0x0001) is None
     assert registers.write(0x03, 0x0001) == "end"
     assert registers.write(0x03, 0x0002) is None
     assert registers.write(0x80, 0x0001) is None

@@ -2,7 +2,7 @@
 // botda_fiber.sv : fiber partition, channelizer to drain chain
 // -----------------------------------------------------------------------------
 module botda_fiber #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

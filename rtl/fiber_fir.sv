@@ -2,7 +2,7 @@
 // fiber_fir.sv : eight-branch polyphase FIR with split tap sums
 // -----------------------------------------------------------------------------
 module fiber_fir #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -58,7 +58,7 @@ module fiber_fir #(
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
       for (int q = 0; q < 8; q++) begin
-        coefficient_table[i][q] = coefficients[16*(8*i+q) +: 16];
+        coefficient_table[i][q] = coefficients[16*(8*i+7-q) +: 16];
       end
     end
   end

@@ -2,7 +2,7 @@
 // fiber_regs.sv : partition configuration registers
 // -----------------------------------------------------------------------------
 module fiber_regs #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
