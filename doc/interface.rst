@@ -169,7 +169,8 @@ newest sample:
     p(q, i) = s(i) * h(8i + 7 - q) * x(8(m - i) + q)
 
 where ``s(i)`` is -1 when ``floor(i / 2)`` is odd and +1 otherwise. The
-products are exact (28 bits). The branch sums are
+first frames of a shot take their older samples from before the trigger
+event. The products are exact (28 bits). The branch sums are
 
     u(q)     = (sum of p(q, i) over even i) >>> 12     (18 bits)
     u(q + 8) = (sum of p(q, i) over odd i)  >>> 12     (18 bits)
@@ -210,6 +211,10 @@ to the centre frequency ``(k + 1/2) fs / 16``, taken at the newest sample
 ``t0`` of the frame, apart from rounding:
 
     Y(k) = sum over d of h(d) x(t0 - d) exp(-j pi (2k + 1) d / 16)
+
+The branch sums never exceed 65,536 in magnitude, so the widths given
+above hold for every input and no stage overflows. A frame whose samples
+are cut short by a trigger event gives no tones.
 
 Even tones equal ``Y(k)`` and odd tones its complex conjugate, which has the
 same power. A real input tone at a centre frequency therefore appears in its

@@ -44,10 +44,10 @@ module fiber_fft (
   // ---------------------------------------------------------------------------
 
   // A frame counts only when branches 0 to 7 arrive on consecutive cycles.
-  logic       run_intact;
-  logic [2:0] previous_index;
-  logic       in_sequence;
-  logic       frame_complete;
+  logic        run_intact;
+  logic [2:0]  previous_index;
+  logic        in_sequence;
+  logic        frame_complete;
   logic [10:0] tag_hold;
 
   assign in_sequence    = branch_valid && (branch_index == 3'd0 ||
@@ -119,7 +119,8 @@ module fiber_fft (
   // Inputs arrive as n = 7 down to 0, so the later input of a pair has the
   // lower index and every difference is the current input minus the stored one.
   // The slot of an output counts from the first sum of a frame and restarts
-  // only there, so a restarted frame can't cut the flush of the one before.
+  // only there. A frame cut short by a trigger then cannot truncate the flush
+  // of the complete frame before it.
   logic signed [20:0] delay1_re [4];
   logic signed [20:0] delay1_im [4];
   logic               butterfly1;
@@ -321,6 +322,7 @@ module fiber_fft (
   // Stage 3, span 1
   // ---------------------------------------------------------------------------
 
+  // Tones leave in slot order, A(0) to A(7).
   logic signed [22:0] delay3_re;
   logic signed [22:0] delay3_im;
   logic               butterfly3;
