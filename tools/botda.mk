@@ -1,0 +1,174 @@
+# ------------------------------------------------------------------------------
+# botda.mk : synthesis and layout of the top level
+# ------------------------------------------------------------------------------
+
+TOP         = build/botda
+TOP_FLOW    = flow/botda
+TOP_CONFIG  = $(TOP_FLOW)/config.mk
+TOP_SDC     = constraints/botda_func.sdc
+TOP_RESULTS = $(TOP)/layout/results/ihp-sg13g2/botda/base
+TOP_LOGS    = $(TOP)/logs
+TOP_REPORTS = $(TOP)/reports
+TOP_STAMPS  = $(TOP)/stamps
+TOP_VIEWS   = $(TOP)/partition_views
+TOP_RUNS    = build/flow_top/runs.txt
+
+# Every run of the top is held to its own cores, apart from the partition's.
+TOP_CPUS ?= 8-11
+TOP_PIN   = taskset -c $(TOP_CPUS)
+
+TOP_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+.PHONY: synth-top floorplan-top place-top htree-top partition-views-top clean-top FORCE
+
+synth-top:           $(TOP)/synth.v
+floorplan-top:       $(TOP)/floorplan.def
+place-top:           $(TOP)/place.def
+htree-top:           $(TOP)/htree/arrival.rpt
+partition-views-top: $(TOP_VIEWS)/botda_fiber.lef
+
+# $(call top_stamp,NAME,FILES,WORDS,AFTER): a stamp whose date moves only when
+# the content of FILES or the WORDS change
+define top_stamp
+$(TOP_STAMPS)/$(1).sha256: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call top_logged,FILE): output to FILE, and its tail on failure
+top_logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+# Until the partition's flow writes its own views, an abstract of its placed
+# layout stands in. Each corner is written in a session of its own.
+PARTITION_PLACED ?= build/botda_fiber/place.def
+PARTITION_CONFIG  = flow/botda_fiber/config.mk
+
+top_views = $(call layout_flow,$(PARTITION_CONFIG),run RUN_SCRIPT=$(TOP_FLOW)/partition_views.tcl \
+            RUN_LOG_NAME_STEM=views_$(1) WORK_HOME=$(TOP_VIEWS)/work)
+
+# The partition's placed layout is taken as it stands: the stand-in never
+# starts the partition's own flow.
+$(eval $(call top_stamp,views,$(PARTITION_PLACED) constraints/botda_fiber.sdc \
+  $(TOP_FLOW)/partition_views.tcl tools/botda.mk,$(THREADS)))
+
+$(TOP_VIEWS)/botda_fiber.lef: $(TOP_STAMPS)/views.sha256
+	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
+	grep -v set_driving_cell constraints/botda_fiber.sdc > $(TOP_VIEWS)/botda_fiber_views.sdc
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_DEF=$(PARTITION_PLACED) \
+	  VIEW_SDC=$(TOP_VIEWS)/botda_fiber_views.sdc $(TOP_PIN) $(call top_views,$$corner) \
+	    $(call top_logged,$(TOP_LOGS)/views_$$corner.log); \
+	done
+
+# The views in use: the partition's own once it has written them
+TOP_FIBER_VIEWS = $(if $(wildcard build/botda_fiber/botda_fiber.lef),build/botda_fiber,$(TOP_VIEWS))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The partitions are hard macros here, known by their Liberty view, so their
+# RTL stays out. The partition's list of barred cells holds here too.
+TOP_RTL ?= $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv, \
+             $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda.json'))['files']))"))
+
+TOP_SLOW_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(TOP_SRAMS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+                $(TOP_FIBER_VIEWS)/botda_fiber_slow.lib
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) tools/synth.tcl \
+  tools/tools.mk tools/botda.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS), \
+  $(TOP_FIBER_VIEWS)/botda_fiber.lef))
+
+$(TOP)/synth.v: $(TOP_STAMPS)/synth.sha256
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	DESIGN_NAME=botda \
+	VERILOG_FILES="$(TOP_RTL)" \
+	SDC_FILE=$(TOP_SDC) \
+	SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" \
+	TECH_LEF=$(TOP_KIT)/lef/sg13g2_tech.lef \
+	PLATFORM_DIR=$(TOP_KIT) \
+	SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(TOP_REPORTS) \
+	NUM_CORES=$(THREADS) \
+	$(TOP_PIN) $(SYNTHESIZE) $(call top_logged,$(TOP_LOGS)/synth.log)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ------------------------------------------------------------------------------
+TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                       $(TOP_FIBER_VIEWS)/botda_fiber.lef \
+                       $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl rows.tcl pdn.tcl \
+                       supply_pins.tcl report.tcl) \
+                       $(addprefix flow/botda_fiber/,scan_swap.tcl tracks.tcl fastroute.tcl)
+
+$(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(THREADS),$(TOP)/synth.v))
+
+$(TOP)/floorplan.def: $(TOP_STAMPS)/floorplan.sha256
+	@mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-1_synth do-floorplan) \
+	  $(call top_logged,$(TOP_LOGS)/floorplan.log)
+	ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,floorplan_def) > /dev/null
+	$(call top_report,2_floorplan,2_floorplan.sdc,floorplan)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                   $(addprefix $(TOP_FLOW)/,ports.tcl report.tcl picture.tcl)
+
+$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(THREADS),$(TOP)/floorplan.def))
+
+$(TOP)/place.def: $(TOP_STAMPS)/place.sha256
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop \
+	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
+	  $(call top_logged,$(TOP_LOGS)/place.log)
+	$(call top_report,3_place,3_place.sdc,place)
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,place_def) > /dev/null
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$@ IMAGE_FILE=$(TOP)/place.png \
+	  LEF_FILES="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
+	  $(TOP_SRAMS)/lef/$(TOP_SRAM).lef $(TOP_FIBER_VIEWS)/botda_fiber.lef" \
+	  $(TOP_PIN) openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	  $(call top_logged,$(TOP_LOGS)/picture.log)
+
+# $(call top_report,STAGE,SDC,NAME): timing, size and spine use of a stage,
+# and its line in the run record
+top_report = REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_NAME=$(3) REPORT_DIR=$(abspath $(TOP_REPORTS)) \
+             REPORT_RUNS=$(abspath $(TOP_RUNS)) REPORT_SOURCE=$$(sha256sum $(TOP)/synth.v | cut -c1-12) \
+             $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_FLOW)/report.tcl,report_$(3)) \
+             $(call top_logged,$(TOP_LOGS)/report_$(3).log)
+
+# ------------------------------------------------------------------------------
+# Clock H-tree
+# ------------------------------------------------------------------------------
+# The tree is built on the placed layout in one session a corner, and the
+# slow session keeps its layout. Extraction of the tree's wires alone needs
+# laypnr to keep parasitics of a layout that is not wired through.
+TOP_TREE_EXTRACT = -allow_connection_faults
+TOP_HTREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/htree.tcl tools/botda.mk
+
+$(eval $(call top_stamp,htree,$(TOP_HTREE_INPUTS),$(THREADS),$(TOP)/place.def))
+
+$(TOP)/htree/arrival.rpt: $(TOP_STAMPS)/htree.sha256
+	@mkdir -p $(TOP)/htree
+	for corner in slow typ fast; do \
+	  HTREE_DIR=$(abspath $(TOP)/htree) TREE_EXTRACT_ARGS="$(TOP_TREE_EXTRACT)" \
+	  $(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),run \
+	    RUN_SCRIPT=$(TOP_FLOW)/htree.tcl RUN_LOG_NAME_STEM=htree_$$corner CORNERS=$$corner) \
+	    $(call top_logged,$(TOP_LOGS)/htree_$$corner.log); \
+	done
+	cat $(TOP)/htree/arrival_slow.rpt $(TOP)/htree/arrival_typ.rpt $(TOP)/htree/arrival_fast.rpt > $@
+
+clean-top:
+	rm -rf $(TOP) $(dir $(TOP_RUNS))
