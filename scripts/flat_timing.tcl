@@ -1,0 +1,238 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl : flat timing across the top and its partitions
+# ------------------------------------------------------------------------------
+
+set corner     $::env(FLAT_CORNER)
+set mode       $::env(SIGNOFF_MODE)
+set top        $::env(FLAT_TOP)
+set report     $::env(FLAT_REPORT)
+set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : ""}]
+set tap_pins   [expr {[info exists ::env(FLAT_TAP_PINS)] ? $::env(FLAT_TAP_PINS) : ""}]
+
+set max_insertion  5.1
+set max_skew       0.6
+set max_tap_spread 0.100
+
+set lines {}
+set missed {}
+
+proc say {text} {
+  global lines
+  puts $text
+  lappend lines $text
+}
+
+proc finish {status verdict} {
+  global lines report
+  say $verdict
+  file mkdir [file dirname $report]
+  set out [open $report w]
+  puts $out [join $lines "\n"]
+  close $out
+  exit $status
+}
+
+proc judge {name value limit unit {where ""}} {
+  global missed
+  set text [format "%-28s %8.3f %s (limit %s)" $name $value $unit $limit]
+  if {$where ne ""} {
+    append text "  $where"
+  }
+  if {$value > $limit} {
+    lappend missed $name
+    append text "  MISSED"
+  }
+  say $text
+}
+
+proc slack_line {name value} {
+  global missed
+  set text [format "%-28s %8.3f ns" $name $value]
+  if {$value < 0} {
+    lappend missed $name
+    append text "  MISSED"
+  }
+  say $text
+}
+
+proc none_of {name items} {
+  global missed
+  set text [format "%-28s %8d" $name [llength $items]]
+  if {[llength $items]} {
+    lappend missed $name
+    append text "  MISSED, such as [lindex $items 0]"
+  }
+  say $text
+}
+
+say "flat timing of $top, $mode mode, $corner corner"
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# A level without its netlist or parasitics can't be timed, so the run stops
+# there rather than time it with wires of no length.
+set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_SPEF)]
+if {$partitions ne ""} {
+  lappend inputs $::env(FLAT_PARTITION_SPEF)
+}
+set absent {}
+foreach path $inputs {
+  if {![file isfile $path]} {
+    lappend absent $path
+  }
+}
+if {$::env(FLAT_SPEF) eq "" || ($partitions ne "" && $::env(FLAT_PARTITION_SPEF) eq "")} {
+  lappend absent "(a level's parasitics are not named)"
+}
+if {[llength $absent]} {
+  foreach path $absent {
+    say "missing $path"
+  }
+  finish 2 "FLAT TIMING FAIL (missing inputs)"
+}
+
+foreach path $::env(FLAT_LIBERTY) {
+  read_liberty $path
+}
+foreach path $::env(FLAT_NETLISTS) {
+  read_verilog $path
+  say "netlist    $path"
+}
+if {![link_design -no_black_boxes $top]} {
+  finish 2 "FLAT TIMING FAIL (cells without a model)"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints look up once they know that the tree is built.
+set ::clock_tree_built 1
+foreach path $::env(FLAT_SDC) {
+  read_sdc $path
+  say "constraints $path"
+}
+set_propagated_clock [all_clocks]
+
+read_spef $::env(FLAT_SPEF)
+say "parasitics $::env(FLAT_SPEF)"
+foreach instance $partitions {
+  read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  say "parasitics $::env(FLAT_PARTITION_SPEF) at $instance"
+}
+
+# Unread SRAM outputs drive nets without loads, which need no parasitics.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    lappend unannotated $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend unannotated $name
+  }
+}
+none_of "unannotated loaded nets" $unannotated
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+slack_line "setup WNS" [worst_slack -max]
+slack_line "setup TNS" [total_negative_slack -max]
+slack_line "hold WNS"  [worst_slack -min]
+slack_line "hold TNS"  [total_negative_slack -min]
+
+# ------------------------------------------------------------------------------
+# Chain hops
+# ------------------------------------------------------------------------------
+# Each partition's inner edge faces either the spine or the next partition
+# toward it, so these pins carry every hop between levels.
+foreach instance $partitions {
+  foreach {direction names} {
+    out {ichn_up_data[*] ichn_up_valid ichn_dn_credit}
+    in  {ichn_dn_data[*] ichn_dn_valid ichn_up_credit}
+  } {
+    set pins [get_pins -quiet [lmap name $names { string cat $instance / $name }]]
+    if {$pins eq ""} {
+      finish 2 "FLAT TIMING FAIL ($instance has no inner-edge pins)"
+    }
+    set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      say [format "%-28s no timed path" "hop $instance $direction"]
+      lappend missed "hop $instance $direction"
+      continue
+    }
+    set path [lindex $paths 0]
+    slack_line "hop $instance $direction, hold" [get_property $path slack]
+    say "    [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Insertion delay and skew
+# ------------------------------------------------------------------------------
+# Every flop and SRAM clock pin counts. Skew is the spread of the late
+# arrivals, so the 5% derate between early and late does not count as skew.
+set latest  -1e30
+set earliest 1e30
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+none_of "clock pins without a clock" $unclocked
+if {$latest > -1e30} {
+  judge "insertion delay" $latest $max_insertion ns "at $latest_pin"
+  say [format "%-28s %8.3f ns  at %s" "earliest clock arrival" $earliest $earliest_pin]
+  judge "skew" [expr {$latest - $earliest}] $max_skew ns
+}
+
+# ------------------------------------------------------------------------------
+# H-tree taps
+# ------------------------------------------------------------------------------
+# The spread is held at the slow corner and only reported at the others.
+if {[llength $tap_pins]} {
+  set arrivals {}
+  foreach name $tap_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      finish 2 "FLAT TIMING FAIL (no tap pin $name)"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    say [format "%-28s %8.3f ns" "tap $name" $arrival]
+    lappend arrivals $arrival
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {$corner eq "slow"} {
+    judge "tap spread" $spread $max_tap_spread ns
+  } else {
+    say [format "%-28s %8.3f ns" "tap spread" $spread]
+  }
+}
+
+if {[llength $missed]} {
+  finish 1 "FLAT TIMING FAIL ([llength $missed] missed)"
+}
+finish 0 "FLAT TIMING PASS"
