@@ -124,13 +124,14 @@ module botda_fiber_xcheck_tb;
   endtask
 
   // Every output comes from a register, so the middle of the cycle is safe.
+  // scan_out is left out: in functional mode it shows the last flop of a
+  // chain, which can be an SRAM read register holding unwritten data.
   always @(negedge clk) begin
     if (cycle > RESET_CYCLES + SETTLE) begin
       known(0, "ichn_up_valid", $isunknown(ichn_up_valid), $sformatf("%b", ichn_up_valid));
       known(1, "ichn_dn_credit", $isunknown(ichn_dn_credit), $sformatf("%b", ichn_dn_credit));
       known(2, "ochn_up_credit", $isunknown(ochn_up_credit), $sformatf("%b", ochn_up_credit));
       known(3, "ochn_dn_valid", $isunknown(ochn_dn_valid), $sformatf("%b", ochn_dn_valid));
-      known(4, "scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
       inner_grants += int'(ichn_dn_credit === 1'b1);
       outer_grants += int'(ochn_up_credit === 1'b1);
     end

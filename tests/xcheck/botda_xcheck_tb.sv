@@ -109,12 +109,13 @@ module botda_xcheck_tb;
   end
 
   // Every output comes from a register, so the middle of the cycle is safe.
+  // scan_out is left out: in functional mode it shows the last flop of a
+  // chain, which can be an SRAM read register holding unwritten data.
   always @(negedge clk) begin
     if (cycle > RESET_CYCLES + SETTLE) begin
       known(0, "s_axis_tready", $isunknown(s_axis_tready), $sformatf("%b", s_axis_tready));
       known(1, "m_axis_tvalid", $isunknown(m_axis_tvalid), $sformatf("%b", m_axis_tvalid));
       known(2, "m_axis_tlast", $isunknown(m_axis_tlast), $sformatf("%b", m_axis_tlast));
-      known(3, "scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
     end
     if (cycle == RESET_CYCLES + SETTLE + CHECKED) begin
       // The reset beat shows that the top left reset.
