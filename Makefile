@@ -30,13 +30,24 @@ SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
 FIBER_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_VIEW)/lef/$(SRAM_NAME).lef
 
-.PHONY: synth-fiber floorplan-fiber global-place-fiber place-fiber ci-flow clean-fiber FORCE
+.PHONY: synth-fiber floorplan-fiber global-place-fiber place-fiber cts-fiber \
+        global-route-fiber route-fiber gds-fiber views-fiber final-fiber ci-flow \
+        clean-fiber FORCE
 
 synth-fiber:        $(FIBER)/synth.v
 floorplan-fiber:    $(FIBER)/floorplan.def
 global-place-fiber: $(FIBER)/global_place.def
 place-fiber:        $(FIBER)/place.def
+cts-fiber:          $(FIBER)/cts.def
+global-route-fiber: $(FIBER)/global_route.def
+route-fiber:        $(FIBER)/route.def
+gds-fiber:          $(FIBER)/final.def
+views-fiber:        $(FIBER)/botda_fiber.lef
+final-fiber:        gds-fiber views-fiber
 ci-flow:            global-place-fiber
+
+# A line of the run record may carry a note: make route-fiber RUN_NOTE="..."
+RUN_NOTE ?=
 
 # $(call logged,FILE): output to FILE, and its tail on failure
 logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
@@ -120,7 +131,7 @@ $(FIBER)/global_place.def: $(STAMPS)/global_place.sha256
 	    $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/checks.tcl,checks_global_place_$$mode) \
 	    $(call logged,$(FIBER_LOGS)/checks_global_place_$$mode.log); \
 	done
-	$(call report,3_3_place_gp,2_floorplan.sdc,global_place)
+	$(call report,3_3_place_gp,global_place,placement)
 	ODB_FILE=$(FIBER_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_place_def) > /dev/null
 
@@ -138,17 +149,116 @@ $(FIBER)/place.def: $(STAMPS)/place.sha256
 	CHECK_STAGE=3_place CHECK_LEGAL=1 \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/checks.tcl,checks_place) \
 	  $(call logged,$(FIBER_LOGS)/checks_place.log)
-	$(call report,3_place,3_place.sdc,place)
+	$(call report,3_place,place,placement)
 	ODB_FILE=$(FIBER_RESULTS)/3_place.odb DEF_FILE=$@ \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,place_def) > /dev/null
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(FIBER_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(FIBER)/place.png \
 	  $(FIBER_PIN) openroad -no_init -no_splash -exit $(FIBER_FLOW)/picture.tcl $(call logged,$(FIBER_LOGS)/picture.log)
 
-# $(call report,STAGE,SDC,NAME): timing and size of a stage, and its line in the run record
-report = REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_NAME=$(3) REPORT_DIR=$(abspath $(FIBER_REPORTS)) \
+# ------------------------------------------------------------------------------
+# Clock tree and repair on the tree
+# ------------------------------------------------------------------------------
+CTS_INPUTS = $(FIBER_RESULTS)/3_place.odb $(FIBER_RESULTS)/3_place.sdc $(FIBER_SDC) \
+             $(FIBER_CONFIG) tools/tools.mk $(addprefix $(FIBER_FLOW)/,post_cts.tcl report.tcl)
+
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(THREADS),$(FIBER)/place.def))
+
+$(FIBER)/cts.def: $(STAMPS)/cts.sha256
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-4_1_cts do-4_cts) $(call logged,$(FIBER_LOGS)/cts.log)
+	$(call report,4_cts,cts,placement)
+	ODB_FILE=$(FIBER_RESULTS)/4_cts.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,cts_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Global route, repair and antenna diodes
+# ------------------------------------------------------------------------------
+GLOBAL_ROUTE_INPUTS = $(FIBER_RESULTS)/4_cts.odb $(FIBER_CONFIG) tools/tools.mk \
+                      $(addprefix $(FIBER_FLOW)/,pre_global_route.tcl fastroute.tcl report.tcl)
+
+$(eval $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(THREADS),$(FIBER)/cts.def))
+
+$(FIBER)/global_route.def: $(STAMPS)/global_route.sha256
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-5_1_grt) $(call logged,$(FIBER_LOGS)/global_route.log)
+	$(call report,5_1_grt,global_route,global_route)
+	ODB_FILE=$(FIBER_RESULTS)/5_1_grt.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_route_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+# Detailed routing starts only from a global route that has every edge within
+# its physical tracks and misses setup by 0.1 ns at most.
+ROUTE_INPUTS = $(FIBER_RESULTS)/5_1_grt.odb $(FIBER_CONFIG) tools/tools.mk \
+               $(addprefix $(FIBER_FLOW)/,pre_detail_route.tcl report.tcl)
+
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(THREADS),$(FIBER)/global_route.def))
+
+$(FIBER)/route.def: $(STAMPS)/route.sha256
+	awk '/^setup WNS, slow/ { if ($$4 < -0.10) fail = 1 } \
+	     /^edges short of tracks/ { if ($$5 != "0") fail = 1 } \
+	     END { if (fail) print "Global route not ready for detailed routing"; exit fail }' \
+	  $(FIBER_REPORTS)/global_route_summary.txt
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  $(call logged,$(FIBER_LOGS)/route.log)
+	$(call report,5_route,route,extracted)
+	ODB_FILE=$(FIBER_RESULTS)/5_route.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,route_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Final database, GDS and timing in both modes
+# ------------------------------------------------------------------------------
+FINAL_INPUTS = $(FIBER_RESULTS)/5_route.odb $(FIBER_RESULTS)/5_route.sdc $(FIBER_SDC) \
+               $(FIBER_CONFIG) tools/tools.mk $(addprefix $(FIBER_FLOW)/,report.tcl picture.tcl gds_dates.py)
+
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(THREADS),$(FIBER)/route.def))
+
+$(FIBER)/final.def: $(STAMPS)/final.sha256
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report) \
+	  $(call logged,$(FIBER_LOGS)/final.log)
+	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-gds) $(call logged,$(FIBER_LOGS)/gds.log)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(call report,6_final,final_$$mode,extracted); \
+	done
+	cp $(FIBER_RESULTS)/6_final.v $(FIBER)/final.v
+	python3 $(FIBER_FLOW)/gds_dates.py $(FIBER_RESULTS)/6_final.gds $(FIBER)/final.gds
+	cp $(FIBER_RESULTS)/6_final.def $@
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(FIBER_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(FIBER)/final.png \
+	  $(FIBER_PIN) openroad -no_init -no_splash -exit $(FIBER_FLOW)/picture.tcl $(call logged,$(FIBER_LOGS)/final_picture.log)
+
+$(FIBER)/final.gds $(FIBER)/final.v: $(FIBER)/final.def
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views
+# ------------------------------------------------------------------------------
+# One session a corner, each from the constraints without set_driving_cell.
+FIBER_VIEWS_SDC = $(FIBER)/views/botda_fiber_views.sdc
+VIEWS_INPUTS    = $(FIBER_RESULTS)/6_final.odb $(FIBER_RESULTS)/6_final.spef $(FIBER_SDC) \
+                  $(FIBER_CONFIG) tools/tools.mk $(FIBER_FLOW)/views.tcl
+
+$(eval $(call stamp,views,$(VIEWS_INPUTS),$(THREADS),$(FIBER)/final.def))
+
+$(FIBER)/botda_fiber.lef: $(STAMPS)/views.sha256
+	@mkdir -p $(FIBER)/views
+	grep -v set_driving_cell $(FIBER_SDC) > $(FIBER_VIEWS_SDC)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(FIBER)/views) VIEW_CONSTRAINTS=$(FIBER_VIEWS_SDC) \
+	    $(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),run RUN_SCRIPT=$(FIBER_FLOW)/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) $(call logged,$(FIBER_LOGS)/views_$$corner.log); \
+	done
+	cp $(FIBER)/views/botda_fiber_slow.lib $(FIBER)/views/botda_fiber_typ.lib \
+	   $(FIBER)/views/botda_fiber_fast.lib $(FIBER)
+	cp $(FIBER)/views/botda_fiber.lef $@
+
+# $(call report,STAGE,NAME,PARASITICS): timing, size and clock tree of a stage,
+# and its line in the run record
+report = REPORT_STAGE=$(1) REPORT_NAME=$(2) REPORT_PARASITICS=$(3) REPORT_DIR=$(abspath $(FIBER_REPORTS)) \
          REPORT_RUNS=$(abspath $(RUNS)) REPORT_SOURCE=$$(sha256sum $(FIBER)/synth.v | cut -c1-12) \
-         $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/report.tcl,report_$(3)) \
-         $(call logged,$(FIBER_LOGS)/report_$(3).log)
+         REPORT_NOTE="$(RUN_NOTE)" \
+         $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/report.tcl,report_$(2)) \
+         $(call logged,$(FIBER_LOGS)/report_$(2).log)
 
 clean-fiber:
 	rm -rf $(FIBER)
+
+include tools/botda.mk
+include tools/checks.mk

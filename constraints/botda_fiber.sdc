@@ -78,8 +78,11 @@ set chain_outputs [get_ports {
   ochn_up_credit ochn_dn_data[*] ochn_dn_valid
 }]
 
+# A hop needs 0.35 ns of hold for the clock branches that the two partitions
+# do not share. The sender holds its output 0.25 ns past its clock and the
+# receiver takes data 0.10 ns early.
 set_input_delay  {*}$outside -max  4.85 $chain_inputs
-set_input_delay  {*}$outside -min  0.00 $chain_inputs
+set_input_delay  {*}$outside -min -0.10 $chain_inputs
 set_output_delay {*}$outside -max  4.85 $chain_outputs
 set_output_delay {*}$outside -min -0.25 $chain_outputs
 

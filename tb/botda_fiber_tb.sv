@@ -810,9 +810,11 @@ module botda_fiber_tb;
     load("outer", present);
     load("forward", present);
 
+    // The loop ends with the run, because some simulators finish only at the
+    // end of the time step and would go on reading unloaded script words.
     pc = 0;
     tick();
-    forever begin
+    while (!finished) begin
       operation = script[pc];
       argument = operation[55:0];
       pc = pc + 1;

@@ -543,9 +543,11 @@ module botda_tb;
       $readmemh(name, beats);
     end
 
+    // The loop ends with the run, because some simulators finish only at the
+    // end of the time step and would go on reading unloaded script words.
     pc = 0;
     tick();
-    forever begin
+    while (!finished) begin
       operation = script[pc];
       argument = operation[55:0];
       pc = pc + 1;

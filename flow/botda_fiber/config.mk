@@ -7,6 +7,7 @@ export PLATFORM            = ihp-sg13g2
 export DESIGN_DIR          = flow/botda_fiber
 export WORK_HOME           = build/botda_fiber/layout
 export SDC_FILE            = constraints/botda_fiber.sdc
+export FIBER_CONSTRAINTS   = constraints/botda_fiber.sdc
 export SYNTH_NETLIST_FILES = build/botda_fiber/synth.v
 
 # ------------------------------------------------------------------------------
@@ -60,7 +61,42 @@ export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = flow/botda_fiber/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
-# Routing
+# Clock tree
 # ------------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters
+# stay at 8 sinks and the trunk gets a buffer every 160 um (40 rows or more).
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# The tool's own tree options (a skew limit) come in CTS_TOOL_ARGS, and
+# CTS_ARGS repeats the two above because it replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+
+# The port delays count from the mean clock arrival, which exists only once the
+# tree is built. The stock repair after the tree is skipped, and the hook reads
+# the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/botda_fiber/post_cts.tcl
+
+# Extraction at the fast corner takes up to 0.06 ns of hold off what the
+# global route estimates, at the SRAM inputs and the ADC pins, so hold repair
+# aims 0.15 ns past the limit.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.15
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/botda_fiber/pre_global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+# Decap cells break Metal1 spacing (M1.b) in this kit, so the rows get plain
+# fill, placed before detailed routing.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = flow/botda_fiber/pre_detail_route.tcl

@@ -7,8 +7,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -width 2400 $::env(IMAGE_FILE)
+# The supply straps cover the whole partition, so they are left out to show
+# the cells and SRAMs beneath. Display controls take effect only through
+# save_image when no window is open.
+save_image -width 2400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/names false} \
+  $::env(IMAGE_FILE)

@@ -91,6 +91,12 @@ proc port_buffer {master name port_net inner_net input} {
   $inst setPlacementStatus PLACED
 }
 
+# New names carry no bus brackets, since a SPEF reader takes "a[2]_b" for an
+# escaped name and then finds no such net or cell.
+proc plain_name {name} {
+  return [regsub -all {\[([0-9]+)\]} $name {_\1}]
+}
+
 proc unique_net {name} {
   set block [ord::get_db_block]
   while {[$block findNet $name] ne "NULL"} {
@@ -179,13 +185,13 @@ foreach input $inputs output $outputs members $chain_flops {
   if {[$port_net getITermCount] > 0} {
     utl::error FLW 922 "$input already has loads."
   }
-  set net [unique_net ${input}_buffered]
-  port_buffer $buffer_master ${input}_buffer $port_net $net 1
+  set net [unique_net [plain_name $input]_buffered]
+  port_buffer $buffer_master [plain_name $input]_buffer $port_net $net 1
 
   # Flop to flop
   foreach inst $members {
     [$inst findITerm SCD] connect $net
-    set net [net_of [$inst findITerm Q] [$inst getName]_q]
+    set net [net_of [$inst findITerm Q] [plain_name [$inst getName]]_q]
   }
 
   # Chain output. The constant that the netlist drove there is removed.
@@ -202,7 +208,7 @@ foreach input $inputs output $outputs members $chain_flops {
   }
   set port_net [unique_net $output]
   $port connect $port_net
-  port_buffer $buffer_master ${output}_buffer $port_net $net 0
+  port_buffer $buffer_master [plain_name $output]_buffer $port_net $net 0
 
   puts $record "$input $output [llength $members]"
   foreach inst $members {
