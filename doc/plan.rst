@@ -124,7 +124,12 @@ SRAMs:
     h = (cell area / 0.52 - 60,888 um2) / 1450 um
 
 With the planned band of 400 um the partition is 1,450 um by 1,171 um. The
-band's height is fixed at RTL freeze from the frozen RTL's cell area.
+band's height is fixed at RTL freeze from the frozen RTL's cell area. The
+outline is a whole number of sites and rows (3,021 sites of 0.48 um and 310
+rows of 3.78 um, 1,450.08 um by 1,171.80 um), because an outline that is not
+would shrink the core and leave the SRAMs off the edges. The SRAMs carry
+halos of 40 um at their sides, which keep the 79 um gaps free of logic, and
+12 um above and below.
 
 The north SRAMs are placed R0 and the south SRAMs MX, so that every SRAM
 pin faces the logic band and no chain signal crosses a macro. The ADC bus
@@ -139,7 +144,9 @@ channel.
 
 The strip holds, from west to east, fiber 0 (MY), fiber 1 (MY), the spine,
 fiber 2 (R0) and fiber 3 (R0). The channels between two partitions are
-40 um wide and the spine keeps 20 um from its neighbours. The following
+39.84 um wide, because 40 um is not a whole number of sites and would move
+every later partition off the site grid, and the spine keeps 20.16 um from
+its neighbours. The following
 table derives the width.
 
 ============================== ==========
@@ -208,6 +215,46 @@ registers at its pins and a negative minimum input delay on every chain and
 ADC input, and flat timing with extracted parasitics across both levels
 confirms it.
 
+7.3 Partition port budgets
+--------------------------
+
+One set of budgets holds for all four placements, because every budget is
+symmetric across the two edges and the two directions, and counts from the
+mean clock arrival at the partition's registers. The following table gives
+the budgets of ``botda_fiber``.
+
+=========================== ======== ======== =================================
+Ports                       Max (ns) Min (ns) Derivation
+=========================== ======== ======== =================================
+``adc_sample``,             4.50     -0.30    Top's 3.8 ns, plus 0.7 ns for
+``adc_trigger``                               the top's wiring to the pins
+Chain inputs                4.85     -0.10    See below
+Chain outputs               4.85     -0.25    See below
+``scan_*``, ``test_mode``,  25%      0        A quarter of the period of the
+``fiber_id``                                  mode
+``rst_n``                   9.5238   none     Asynchronous, bounded by one
+                                              period, no hold check
+=========================== ======== ======== =================================
+
+A chain hop is a register at the sender's pin, about 0.1 ns of wire across
+the channel and a register at the receiver's pin. Each side pays the setup
+uncertainty of 0.3 ns in its own analysis, and the hop pays 0.2 ns of OCV on
+the branches that it does not share and 0.1 ns of tap spread, so the two
+budgets must meet
+
+    out + 0.1 + in + 0.2 + 0.1 + 0.3 <= 9.5238 ns,  out + in <= 8.82 ns
+
+With 4.85 ns on each side, each partition keeps 4.37 ns for its own pin
+paths, and the sum of 8.75 ns leaves 0.07 ns. For hold, the sender's output
+may change no earlier than 0.25 ns after its own mean clock, and the
+receiver's input register is constrained as if data came 0.10 ns early, so a
+hop reserves the 0.35 ns of section 7.2.
+
+The ADC minimum of -0.30 ns covers the branch OCV and tap spread between the
+top's mean clock arrival, to which the top's budget counts, and the
+partition's own. Hold at the ADC pin registers is met with delay cells
+inside the partition.
+
 8 Test
 ======
 
@@ -222,7 +269,12 @@ are bypassed and the SRAM memory enables are held low.
 
 Each partition has Metal1 rails, Metal5 straps over the SRAM rows that
 cross the SRAMs' Metal4 supply pins, and TopMetal1 straps over the whole
-partition, which are its supply pins. The top has a ring and TopMetal2
+partition, which are its supply pins. The TopMetal1 straps are 2.2 um wide,
+one per net every 16.72 um. The via stacks from the rails to TopMetal1 set
+the drop, because the technology LEF gives 20 ohm per cut: straps every
+50.16 um gave 9.3% of drop at an estimated 160 mW, every 25.08 um gave 3.1%,
+and every 16.72 um gave 1.8%. The Metal5 straps over the SRAMs are 2.0 um
+wide, every 20.16 um per net. The top has a ring and TopMetal2
 straps over the strip that join the partitions' TopMetal1 pins, and the
 spine has its own Metal1, Metal5 and TopMetal1 grid. The supply is fed
 along the north and south edges of the ring. The static IR drop limit of 3%

@@ -1,0 +1,21 @@
+===============================================================================
+Alappuzha-BOTDA runs
+===============================================================================
+
+The following table lists the runs that decided something, newest last.
+Setup is the worst slack at the slow corner, and hold the worst at the fast
+corner, both in ns. Placement stages have ideal clocks and estimated wires,
+routed stages extracted parasitics. Area is standard-cell area in um2.
+
+====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
+Run    Level        Stage reached  Setup     TNS    Hold     Overflow DRC  Area      Note
+====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
+r01    both         synthesis      n/a       n/a    n/a      n/a      n/a  281,765   ``TAPS`` = 4 chosen (partition)
+r02    botda_fiber  placement      +0.925    0      -0.154   0        n/a  393,144   ``TAPS`` = 6, grid pitch, scan
+r03    botda_fiber  GDS            +0.894    0      +0.088   1        0    355,508   ``TAPS`` = 4, tree skew bound
+r04    botda        placement      +1.116    0      -0.182   0        n/a  461,210   Stand-in partition views
+====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
+
+Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
+of the last sign-off run of each level, which the sign-off command compares
+with its next run.
