@@ -723,7 +723,7 @@ module botda_fiber_tb;
     errors = 0;
     checking = 1'b0;
     finished = 1'b0;
-    rst_n = 1'b1;
+    rst_n = 1'b0;
     dut_release = 0;
     spine_release = 0;
     outer_release = 0;

@@ -475,7 +475,7 @@ module botda_tb;
     errors = 0;
     checking = 1'b0;
     finished = 1'b0;
-    rst_n = 1'b1;
+    rst_n = 1'b0;
     release_edge = 0;
     reset_count = 0;
     cut_frame_request = 1'b0;
