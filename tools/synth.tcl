@@ -37,7 +37,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence proof, which does not finish without them.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_results                  > $reports/synth_results.txt
