@@ -90,6 +90,7 @@ $(FIBER)/synth.v: $(STAMPS)/synth.sha256
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(FIBER_REPORTS) \
+	SYNTH_STAGES=$(FIBER)/synth_stages \
 	NUM_CORES=$(THREADS) \
 	$(FIBER_PIN) $(SYNTHESIZE) $(call logged,$(FIBER_LOGS)/synth.log)
 
@@ -262,3 +263,87 @@ clean-fiber:
 
 include tools/botda.mk
 include tools/checks.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+include tools/eqcheck.mk
+
+CI       = build/ci
+CI_STEPS = tests signoff-fiber signoff-top flow eqcheck early-fiber early-top floorplan
+
+# Mutant draws need more cores than the rest of the steps.
+CI_SIGNOFF_CORES ?= 8
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs in turn, whatever failed before it, and the last line counts
+# them. The steps run one at a time because the layout flow takes its stages
+# as separate goals.
+ci:
+	@rm -rf $(CI)/steps
+	@mkdir -p $(CI)/steps
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 -k $(addprefix $(CI)/steps/,$(CI_STEPS))
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ ! -f $(CI)/steps/$$step ]; then echo "CI step $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(CI)/steps/%: ci-%
+	@touch $@
+
+# The scan shift test needs a stitched netlist, which global placement gives.
+ci-tests: $(FIBER)/global_place.v
+	SCAN_NETLIST=$(FIBER)/global_place.v python3 -m pytest -q -p no:cacheprovider model tests
+
+ci-signoff-fiber:
+	signoff run signoff/botda_fiber.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants
+
+ci-signoff-top:
+	signoff run signoff/botda.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants
+
+
+ci-eqcheck: $(FIBER)/global_place.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-fiber \
+	  EQCHECK_NETLIST=$(FIBER)/global_place.v EQCHECK_STAGES=$(FIBER)/synth_stages EQCHECK_RUN=global_place
+
+ci-early-fiber: $(FIBER)/global_place.def
+	signoff run signoff/botda_fiber.toml --early $(FIBER)/global_place.def
+
+ci-early-top: $(CI)/botda/synth.v
+	signoff run signoff/botda.toml --early $(CI)/botda/synth.v
+
+ci-floorplan: $(FIBER)/global_place.def
+	python3 scripts/check_floorplan.py --def $(FIBER)/global_place.def --config $(FIBER_CONFIG) \
+	  --report $(FIBER_REPORTS)/floorplan_check.txt
+
+# Netlist of the placed partition, scan chains included
+$(FIBER)/global_place.v: $(FIBER)/global_place.def
+	LEF_FILES="$(FIBER_LEFS)" DEF_FILE=$< NETLIST_FILE=$@ \
+	  $(FIBER_PIN) openroad -no_init -no_splash -exit scripts/def_netlist.tcl \
+	  $(call logged,$(FIBER_LOGS)/global_place_netlist.log)
+
+# CI places only the partition, so the top is synthesized flat for its early
+# check, with the partitions' RTL in place of their views.
+CI_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda.json'))['files']))")
+CI_TOP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(SRAM_VIEW)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+              $(SRAM_VIEW)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda_func.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(CI)/botda/reports
+	DESIGN_NAME=botda \
+	VERILOG_FILES="$(CI_TOP_RTL)" \
+	SDC_FILE=constraints/botda_func.sdc \
+	SLOW_LIB_FILES="$(CI_TOP_LIBS)" \
+	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	PLATFORM_DIR=$(KIT_DIR) \
+	SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(CI)/botda/reports \
+	SYNTH_STAGES=$(CI)/botda/synth_stages \
+	NUM_CORES=$(THREADS) \
+	$(SYNTHESIZE) $(call logged,$(CI)/botda/synth.log)

@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# botda.toml : sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/botda.limits.toml"
+design  = "designs/botda.json"
+
+[files]
+synth = "build/botda/synth.v"
+def   = "build/botda/final.def"
+gds   = "build/botda/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/botda_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/botda_shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "botda_fiber"
+lef  = "build/botda_fiber/botda_fiber.lef"
+gds  = "build/botda_fiber/final.gds"
+lib  = { slow = "build/botda_fiber/botda_fiber_slow.lib", typical = "build/botda_fiber/botda_fiber_typ.lib", fast = "build/botda_fiber/botda_fiber_fast.lib" }
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's scan flops are swapped in after the floorplan and its chains stitched after global placement, and the partitions bring their own stitched chains"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the release synchronizers, so rst_n drives every register's reset directly while the tester holds it still"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion from outside, release through the two-flop synchronizer of the spine and of each partition"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"

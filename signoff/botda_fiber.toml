@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# botda_fiber.toml : sign-off configuration of the fiber partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/botda_fiber.limits.toml"
+design  = "designs/botda_fiber.json"
+
+[files]
+synth = "build/botda_fiber/synth.v"
+def   = "build/botda_fiber/final.def"
+gds   = "build/botda_fiber/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/botda_fiber.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/botda_fiber.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# One set for all four placements. The ADC budget is the top's 3.8 ns plus
+# 0.7 ns of wiring to the partition, and the negative minimum delays reserve
+# hold margin for chain hops between clock branches that share only the root.
+[[timing.port]]
+name     = ["adc_*"]
+input_ns = [-0.3, 4.5]
+
+[[timing.port]]
+name      = ["ichn_*", "ochn_*"]
+input_ns  = [-0.1, 4.85]
+output_ns = [-0.25, 4.85]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10.0
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL has the scan ports with its outputs tied low"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the release synchronizer, so rst_n drives every register's reset directly while the tester holds it still"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion from outside, release through the two-flop synchronizer"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"
