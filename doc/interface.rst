@@ -136,7 +136,9 @@ After the reset ends, a level behaves as follows:
 ------------------
 
 A trigger event is a cycle in which ``adc_trigger`` is 1 after a cycle in
-which it was 0, as seen at the pin registers. A trigger event starts a shot
+which it was 0, as seen at the pin registers. The reset clears the pin
+registers, so a trigger that is still 1 at the first edge after the reset
+gives one event, which the clear counts as missed. A trigger event starts a shot
 when the partition is armed, that is, a window is open, no shot is in
 progress, and no end of window is pending. Any other trigger event is
 ignored and counted as missed. That includes triggers during the clear
@@ -247,7 +249,9 @@ window ends when the last write of its last shot has been done.
 
 After every reset the accumulator writes zero to every word of the four
 banks, all four in parallel, which takes 1,024 cycles. The first window then
-opens.
+opens: a trigger event seen at the pin registers on the 1,024th edge after
+the partition's synchronized reset is released is the earliest that starts
+a shot, and one on the 1,023rd edge is missed.
 
 When a window opens, the partition latches ``BINS`` and ``SHOTS``, clears
 its shot count and its flags, and adds one to its window number (the first window after reset is number 1, and 255 is followed by

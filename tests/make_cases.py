@@ -24,6 +24,7 @@ SHOT         = fiber.SHOT_CYCLES
 CLEAR_WAIT   = 1100
 HISTORY      = 64
 SUM_MASK     = fiber.SUM_MASK
+POWER_MAX    = (1 << fiber.POWER_BITS) - 1
 
 OUTER_OF     = {1: 0, 2: 3}
 
@@ -172,7 +173,10 @@ class FiberCase:
     # Reset and windows
     # -------------------------------------------------------------------------
 
-    def reset(self, low=8, spine_offset=0, outer_offset=0, cut=False):
+    def reset(self, low=8, spine_offset=0, outer_offset=0, cut=False, trigger=0):
+        """Reset, with trigger the length of a trigger pulse that rises with it (0: none)."""
+        if trigger:
+            self.op("trigger", trigger)
         self.op("reset", low | ((spine_offset & 0xFF) << 16) | ((outer_offset & 0xFF) << 24) | (int(cut) << 32))
         self.close_epoch()
         self.registers = fiber.FiberRegisters()
@@ -180,6 +184,12 @@ class FiberCase:
         self.window_count = 0
         self.last_trigger = None
         self.missed = 0
+
+        # The pin register first samples the pulse on the first edge out of
+        # reset, low + 2 cycles after it rises, so a pulse of low + 1 cycles
+        # has fallen by then and gives no event.
+        if trigger >= low + 2:
+            self.missed += 1
 
     def open_window(self):
         self.window_count += 1
@@ -545,8 +555,9 @@ def fiber_reset_mid_window():
     scale = choose_scale(stream, [HISTORY, HISTORY + SHOT], 511, coefficients)
     case = FiberCase("reset_mid_window", 1, stream, seed=41)
 
-    # first window after reset from whatever the SRAMs hold
-    case.reset()
+    # First window after reset from whatever the SRAMs hold. The trigger held
+    # high through the release is one event, missed in the clear.
+    case.reset(trigger=14)
     case.configure(511, 0, scale, coefficients)
     case.wait(CLEAR_WAIT)
     case.open_window()
@@ -580,13 +591,14 @@ def fiber_reset_mid_window():
     case.expect_drain()
     case.wait_up()
 
-    # reset in mid-drain, then a full window
+    # Reset in mid-drain, then a full window. The trigger pulse ends on the
+    # last edge in reset, so the pin register never shows it.
     case.wait(32)
     case.drain_command()
     case.shot(HISTORY)
     header, _, _ = case.expect_drain()
     case.wait_up(header + 1500)
-    case.reset(cut=True)
+    case.reset(cut=True, trigger=9)
     case.configure(511, 0, scale, coefficients)
     case.wait(CLEAR_WAIT)
     case.open_window()
@@ -632,6 +644,26 @@ def fiber_reset_skew():
     case.op("quiet", 200)
     case.op("up_credits", 0)
     case.op("grant", 8)
+    case.wait_up()
+
+    # A reset while the drain header waits for its first credit drops that
+    # drain, and the next window sends its own header only.
+    case.op("up_credits", 2)
+    case.reset()
+    case.configure(63, 0, scale, coefficients)
+    case.wait(CLEAR_WAIT)
+    case.open_window()
+    case.drain_command()
+    case.shot(HISTORY)
+    case.wait(SHOT + 400)
+    case.op("up_credits", 0)
+    case.reset()
+    case.configure(63, 0, scale, coefficients)
+    case.wait(CLEAR_WAIT)
+    case.open_window()
+    case.drain_command()
+    case.shot(HISTORY)
+    case.expect_drain()
     case.wait_up()
     case.save()
 
@@ -821,11 +853,38 @@ def invalid_reason(sums, weights):
     order = q.bit_length() - 1
     inverse = fitter.divide(1 << order, q, 13)
     exponent = block + 20 - order if inverse == 1 << 12 else block + 19 - order
-    if not 0 <= exponent <= 31:
+    if exponent > 31:
         return "gain overflow"
+    if exponent < 0:
+        return "gain underflow"
     if fitter.residual_code(aligned, a, b, c, block) is None:
         return "residual overflow"
     return None
+
+
+def residual_total(sums, weights):
+    """U, the sum of the squared tone errors of a bin."""
+    block, aligned, a, b, c = fitter.coefficients(sums, weights)
+    total = 0
+    for tone, value in enumerate(aligned):
+        error = (256 * value + 128 - (16 * a + 8 * tone * b + tone * tone * c)) >> 8
+        total += error * error
+    return total
+
+
+def result_fields(beats, first, name):
+    """One field of every valid result in the frame whose H0 beat is beats[first]."""
+    fields = []
+    for bin_number in range(beats[first] & 0xFFFF):
+        upper = beats[first + 2 + 2 * bin_number] & 0xFFFFFFFF
+        lower = beats[first + 3 + 2 * bin_number] & 0xFFFFFFFF
+        if upper == lower == 0xFFFFFFFF:
+            continue
+        if name == "gain exponent":
+            fields.append((upper >> 11) & 0x1F)
+        elif name == "residual":
+            fields.append(lower & 0xFFFF)
+    return fields
 
 
 class TopFiber:
@@ -937,7 +996,7 @@ class TopCase:
         outcome = state.registers.write(address, value)
         if outcome == "config" and is_open and state.window is not None:
             state.window.config_written = True
-        if outcome == "end":
+        if outcome == "end" and is_open and state.window is not None:
             state.window.early_end = True
 
     def write_spine(self, address, value):
@@ -993,14 +1052,20 @@ class TopCase:
     # Frames
     # -------------------------------------------------------------------------
 
-    def expect_frame(self, number, invalid_check=False):
-        """Expected frame of the fiber's window, whose drain then opens the next."""
+    def window_sums(self, number):
         state = self.fibers[number]
         window = state.window
         sums = [0] * fiber.SUM_WORDS
         for start, (coefficients, scale) in zip(window.starts, window.settings):
             shot = fiber.window_sums(state.stream, [start], window.bins, TAPS, coefficients, scale)
             sums = [(a + b) & SUM_MASK for a, b in zip(sums, shot)]
+        return sums
+
+    def expect_frame(self, number, invalid_check=False):
+        """Expected frame of the fiber's window, whose drain then opens the next."""
+        state = self.fibers[number]
+        window = state.window
+        sums = self.window_sums(number)
         header = (window.flags, window.number, len(window.starts), min(state.missed, fiber.MISSED_LIMIT))
         frame = spine.result_frame(number, header, sums, window.bins, self.weights, self.dropped)
         first = len(self.beats)
@@ -1069,11 +1134,12 @@ def top_workload():
     case.wait_words()
     case.wait(400)
 
-    # round 1: 512 bins, 2 shots
+    # Round 1: 512 bins, 2 shots. The second trigger comes 3 cycles into the
+    # frame after bin 511 and cuts it, so the tones pause after bin 511.
     case.shot(everything, HISTORY)
     for number in everything:
         case.configure(number, 255, 0)
-    case.next_shot(everything)
+    case.next_shot(everything, SHOT + 3)
     first = {}
     for number in everything:
         first[(number, 1)], _ = case.expect_frame(number)
@@ -1115,6 +1181,21 @@ def segment_stream(segments, seed, noise=0.0):
     return stream
 
 
+def tone_block(tones, scale, coefficients, seed, power=POWER_MAX):
+    """128 samples of centre-frequency tones, periodic in 32, whose own tones
+    have exactly the given power while every other tone's power is 0."""
+    generator = random.Random(seed)
+    while True:
+        phases = [generator.uniform(0, 2 * math.pi) for _ in tones]
+        period = [sum(math.cos(2 * math.pi * (2 * tone + 1) * t / 32 + phase) for tone, phase in zip(tones, phases))
+                  for t in range(32)]
+        gain = 2000 / max(abs(value) for value in period)
+        block = [clip(gain * period[t % 32]) for t in range(128)]
+        powers = [fiber.tone_power(re, im, scale) for re, im in fiber.frame_tones(block, 96, TAPS, coefficients)]
+        if powers == [power if tone in tones else 0 for tone in range(8)]:
+            return block
+
+
 def lorentz_amplitudes(peak, centre, width, floor=0.0):
     return [peak * math.sqrt(floor + 1 / (1 + ((tone - centre) / width) ** 2)) for tone in range(8)]
 
@@ -1126,7 +1207,8 @@ def top_invalid():
     segments = [
         (8, [0.0] * 8),
         (56, lorentz_amplitudes(1400, 3.5, 1.5)),
-        (64, [0.0] * 8),
+        (40, [0.0] * 8),
+        (24, lorentz_amplitudes(3.0, 3.5, 1.5, 0.5)),
         (64, [amplitude * math.sqrt(1 - 0.9 / (1 + ((tone - 3.5) / 1.2) ** 2))
               for tone, amplitude in enumerate(flat)]),
         (64, lorentz_amplitudes(1400, 11.0, 1.5)),
@@ -1138,15 +1220,42 @@ def top_invalid():
     stream = [0] * HISTORY + segment_stream(segments, seed=111)
     second = len(stream) + HISTORY
     stream += segment_stream([(HISTORY // 8 + 64 + 32, lorentz_amplitudes(1500, 3.5, 2.0, 0.25))], seed=112)
-    zeros = [0] * len(stream)
     coefficients = prototype()
     scale = 12
     gain_scale = choose_scale(stream, [second], 63, coefficients) - 1
     unit = fitter.unit_weight_codes()
 
+    # With a 32-tap boxcar the tones of any 32 samples are orthogonal, so a
+    # block of centre-frequency tones gives exact powers. Each shot of the
+    # saturated blocks lights the tones whose count has not been reached, and
+    # the sums become these multiples of the saturated power.
+    boxcar = [16384] * COEF_COUNT
+    saturated_scale = 9
+    ones_scale = 29
+    counts = (12, 15, 18, 20, 20, 18, 15, 12)
+    blocks = {}
+    for shot_number in range(1, max(counts) + 1):
+        tones = tuple(tone for tone in range(8) if counts[tone] >= shot_number)
+        if tones not in blocks:
+            blocks[tones] = len(stream) + HISTORY
+            stream += tone_block(tones, saturated_scale, boxcar, seed=113 + len(blocks))
+    ones = len(stream) + HISTORY
+    stream += tone_block(range(8), ones_scale, boxcar, seed=118, power=1)
+    zeros = [0] * len(stream)
+
     # With WA on tone 0 alone and WB at 0, Q is about Y(0) / 2^10 while the
     # sums stay above 2^19, so the gain exponent passes 31.
     gain_weights = [1] + [0] * 7 + [0] * 8 + unit[16:24]
+
+    # With every sum at 1, every Y(k) is 65,535, and weights on tone 0 alone
+    # set C to 400,000, the shift to 3.5 tones and Q to 1.1 x 2^20. Then q
+    # lies between 1 and 2, so the gain exponent is -1, and every tone error
+    # still fits.
+    curvature = 400000
+    slope = -curvature * 7 // 8
+    intercept = int(1.1 * 2 ** 20) + slope * slope // curvature
+    wa, wb, wc = (round(value * 1024 / 65535) for value in (intercept, slope, curvature))
+    underflow_weights = [wa] + [0] * 7 + [wb] + [0] * 7 + [wc] + [0] * 7
 
     case = TopCase("invalid", [stream, zeros, zeros, zeros], cycle_limit=300000)
     case.reset()
@@ -1162,12 +1271,14 @@ def top_invalid():
     case.shot([0], HISTORY)
     case.configure(0, 63, 3)
     first, reasons = case.expect_frame(0, invalid_check=True)
+    assert 0 in result_fields(case.beats, first, "gain exponent"), "no valid bin with gain exponent 0"
     case.wait_beats()
     case.wait(100)
 
     # second window under the gain-overflow weights
     case.load_spine(gain_weights, mask=0x1)
     case.packet(0, fiber.ADDRESS_SCALE, [gain_scale])
+    case.configure(0, 0, 0)
     case.wait_words()
     case.wait(100)
     for _ in range(4):
@@ -1176,10 +1287,41 @@ def top_invalid():
     _, more = case.expect_frame(0, invalid_check=True)
     for reason, count in more.items():
         reasons[reason] = reasons.get(reason, 0) + count
+    case.wait_beats()
+    case.wait(100)
+
+    # third window: one bin of unit sums
+    case.load_spine(underflow_weights, mask=0x1)
+    case.load_filter(0, ones_scale, boxcar)
+    case.configure(0, 0, max(counts) - 1)
+    case.wait_words()
+    case.wait(100)
+    case.shot([0], ones)
+    _, more = case.expect_frame(0, invalid_check=True)
+    for reason, count in more.items():
+        reasons[reason] = reasons.get(reason, 0) + count
     print(f"top_invalid: invalid bins by first failing step {reasons}")
     for reason in ("zero sum", "c not positive", "q not positive", "shift outside", "gain overflow",
-                   "residual overflow"):
+                   "gain underflow", "residual overflow"):
         assert reasons.get(reason, 0) > 0, f"no bin with {reason}"
+    case.wait_beats()
+    case.wait(100)
+
+    # Fourth window: one bin of exact sums whose residual sum lies below 2^8
+    # with its leading one at an odd bit, which only exact sums can give.
+    case.load_spine(unit, mask=0x1)
+    case.packet(0, fiber.ADDRESS_SCALE, [saturated_scale])
+    case.wait_words()
+    case.wait(100)
+    for shot_number in range(1, max(counts) + 1):
+        case.shot([0], blocks[tuple(tone for tone in range(8) if counts[tone] >= shot_number)])
+        case.wait(SHOT)
+    total = residual_total(case.window_sums(0)[:8], case.weights)
+    print(f"top_invalid: residual sum {total} in the exact bin")
+    assert total < 256 and (total.bit_length() - 1) % 2 == 1, "residual sum not below 2^8 at an odd bit"
+    first, _ = case.expect_frame(0, invalid_check=True)
+    assert result_fields(case.beats, first, "residual"), "exact bin not valid"
+    case.wait_beats()
     case.save()
 
 
@@ -1201,9 +1343,14 @@ def top_packets():
     for state in case.fibers:
         state.open_window()
     case.load_filter(0, scales[0], coefficients)
-    case.load_filter(1, scales[1], coefficients)
 
-    # Each malformed packet would quarter the sums of fiber 0 if it were
+    # Fiber 1 takes its coefficients from the upper half of a 64-word packet,
+    # whose lower half goes to unlisted addresses and is ignored.
+    case.packet(1, fiber.ADDRESS_SCALE, [scales[1]])
+    case.packet(1, fiber.ADDRESS_COEF - 32, [0x5A00 + index for index in range(32)]
+                + [value & 0xFFFF for value in coefficients])
+
+    # Each malformed packet would change the sums of fiber 0 if it were
     # written, and the good packet after them halves them.
     bad_scale = scales[0] + 2
     header = spine.make_header
@@ -1212,6 +1359,7 @@ def top_packets():
     case.words([(header(5, 2, 1), 0), (bad_scale, 1)])
     case.words([(header(15, 2, 1), 0), (bad_scale, 1)])
     case.words([(header(0, 2, 0), 0), (bad_scale, 1)])
+    case.words([(header(0, fiber.ADDRESS_COEF, 0), 0)] + [(0x7FF0 - index, index == 63) for index in range(64)])
     case.words([(header(0, 2, 65), 0)] + [(bad_scale, index == 64) for index in range(65)])
     case.words([(header(0, 2, 1, marker=0xB6), 0), (bad_scale, 1)])
     case.words([(header(0, 2, 1), 1)])
@@ -1286,6 +1434,32 @@ def top_reset_mid_frame():
             case.op("ready", 2)
             case.wait(3000)
         del case.beats[second:]
+    case.wait_beats()
+
+    # Triggers seen at the pins one edge before and one edge after the first
+    # edge on which a shot can start. The clear ends on the 1,024th edge after
+    # a partition's own reset ends, and a trigger driven n cycles after the
+    # reset operation reaches the pins on edge n + 1.
+    everything = range(4)
+    mask = 0xF << 52
+    case.reset()
+    case.load_spine(unit)
+    for number in everything:
+        case.configure(number, 127, 0)
+        case.load_filter(number, scales[number], coefficients)
+    first_edge = fiber.CLEAR_CYCLES
+    case.wait(first_edge - HISTORY)
+    case.op("seek", mask)
+    case.wait(HISTORY - 2)
+    case.op("trigger", 1 | mask)
+    case.wait(2)
+    case.op("trigger", 1 | mask)
+    for number in everything:
+        case.fibers[number].open_window()
+        case.fibers[number].missed += 1
+        case.accept(number, HISTORY)
+    for number in everything:
+        case.expect_frame(number)
     case.wait_beats()
     case.save()
 
@@ -1363,6 +1537,19 @@ def top_backpressure():
         case.wait_beats(first[number] + 1)
         case.wait(16)
         case.shot([number], HISTORY)
+        case.configure(number, 63, 1)
+    second = [case.expect_frame(number)[0] for number in everything]
+
+    # End-of-window commands in 2-shot windows. One in mid-shot closes the
+    # window at the end of the shot, and one that reaches fiber 3 while its
+    # closed window waits behind the other three drains is ignored.
+    case.wait_beats(second[3] + 1)
+    case.wait(16)
+    case.shot(everything, HISTORY)
+    for number in everything:
+        case.packet(number, fiber.ADDRESS_CONTROL, [1])
+    case.wait(SHOT + 100)
+    case.packet(3, fiber.ADDRESS_CONTROL, [1], window_open=False)
     for number in everything:
         case.expect_frame(number)
     case.wait_beats()
