@@ -299,10 +299,10 @@ ci-tests: $(FIBER)/global_place.v
 	SCAN_NETLIST=$(FIBER)/global_place.v python3 -m pytest -q -p no:cacheprovider model tests
 
 ci-signoff-fiber:
-	signoff run signoff/botda_fiber.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run signoff/botda_fiber.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 ci-signoff-top:
-	signoff run signoff/botda.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run signoff/botda.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 
 ci-eqcheck: $(FIBER)/global_place.v

@@ -123,11 +123,14 @@ SRAMs:
 
     h = (cell area / 0.52 - 60,888 um2) / 1450 um
 
-With the planned band of 400 um the partition is 1,450 um by 1,171 um. The
-band's height is fixed at RTL freeze from the frozen RTL's cell area. The
-outline is a whole number of sites and rows (3,021 sites of 0.48 um and 310
-rows of 3.78 um, 1,450.08 um by 1,171.80 um), because an outline that is not
-would shrink the core and leave the SRAMs off the edges. The SRAMs carry
+With the planned band of 400 um the partition was 1,450 um by 1,171 um
+until the RTL was frozen. The frozen RTL routes to 355,508 um2 of
+standard cells, so the free area at 52% is 683,669 um2 and the core is
+1,740,338 um2 with the SRAMs, which gives a height of 1,200.17 um. Rounded
+up to 318 rows, the partition is 1,450.08 um by 1,202.04 um (1,743,054 um2)
+and the logic band is 431.3 um high. The outline is a whole number of
+sites (3,021 of 0.48 um) and rows (318 of 3.78 um), because an outline that
+is not would shrink the core and leave the SRAMs off the edges. The SRAMs carry
 halos of 40 um at their sides, which keep the 79 um gaps free of logic, and
 12 um above and below.
 
@@ -254,6 +257,14 @@ The ADC minimum of -0.30 ns covers the branch OCV and tap spread between the
 top's mean clock arrival, to which the top's budget counts, and the
 partition's own. Hold at the ADC pin registers is met with delay cells
 inside the partition.
+
+7.4 RTL freeze
+--------------
+
+The RTL is frozen at commit ea6b134, with ``TAPS`` = 4. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with that reason. The partition's outline was derived at the
+freeze, as section 5.1 gives.
 
 8 Test
 ======

@@ -40,7 +40,7 @@ lie above the plan because three units are larger than planned:
 3 Outcome
 =========
 
-``TAPS`` is 4 from commit 9a73936. The prototype is then 32 taps long. The
+``TAPS`` is 4 from commit dd86b1a. The prototype is then 32 taps long. The
 partition stays within its locked planned size (30,000 cells, of which 1.5
 times may be synthesized), and so does the spine within the top's 32,000.
 

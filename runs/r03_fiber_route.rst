@@ -5,7 +5,7 @@ r03: partition routed to GDS
 1 Run
 =====
 
-The partition with ``TAPS`` = 4 (netlist 3f871c9e5281, commit 9a73936) was
+The partition with ``TAPS`` = 4 (netlist 3f871c9e5281, commit dd86b1a) was
 taken from placement through the clock tree, global and detailed routing,
 fill and GDS, with views written one corner a session. Routed stages are
 extracted with capacitance 12% above nominal at the slow corner and 12%

@@ -35,10 +35,10 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # Two rows of SRAMs on the north and south edges with a 79 um gap in each row,
 # and the logic in the band between them. The outline is a whole number of
 # sites and rows, so that the core fills the die and the SRAMs lie flush with
-# its edges. The band is 401 um until the RTL is frozen, and then
-# CORE_UTILIZATION takes its place and outline.tcl derives it.
-export DIE_AREA  = 0 0 1450.08 1171.80
-export CORE_AREA = 0 0 1450.08 1171.80
+# its edges. The frozen RTL's routed cell area of 355,508 um2 at 52% of the
+# core less the SRAMs gives 1,200.17 um, rounded up to 318 rows.
+export DIE_AREA  = 0 0 1450.08 1202.04
+export CORE_AREA = 0 0 1450.08 1202.04
 
 export PRE_FLOORPLAN_TCL  = flow/botda_fiber/outline.tcl
 export FOOTPRINT_TCL      = flow/botda_fiber/floorplan.tcl
