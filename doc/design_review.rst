@@ -51,11 +51,12 @@ those that held for the plan and gives the outcome of each.
 ===== ======== ========================================= ======================================== ================================
 ID    Severity Failing case                              Fix                                      Covered by
 ===== ======== ========================================= ======================================== ================================
-SR-1  High     The plan did not say which sample each    Tap ``i`` of branch ``q`` is defined as  Model test ``test_tap_order``
-               tap multiplies. With tap 0 the newest     the sample ``i`` frames older than       against a floating-point filter
-               sample and the plan's formula, taps 0     sample ``q`` of the frame, and the FFT   bank, ``fiber:test=tones``
-               and 1 at 1 and ``cos(pi n / 16)`` give    input ``n`` takes branch ``7 - n``
-               equal power in tones 0 and 1.             (interface specification, section 4.2).
+SR-1  High     The plan did not say which sample each    Tap ``i`` of branch ``q`` multiplies     Model tests against a
+               tap multiplies. With tap 0 the newest     the sample ``i`` frames older than       floating-point filter bank and
+               sample and the plan's formula, taps 0     sample ``q`` of the frame, by            with a two-tap boxcar,
+               and 1 at 1 and ``cos(pi n / 16)`` give    ``COEF(8i + 7 - q)``, and the FFT input  ``fiber:test=tones``,
+               equal power in tones 0 and 1.             ``n`` takes branch ``7 - n``             ``fiber:test=config_during_
+                                                         (interface specification, section 4.2).  window`` (asymmetric taps)
 SR-2  Medium   A reset during an output frame leaves the A reset beat with ``tlast`` is sent      ``top:test=reset_mid_frame``
                receiver inside the cut packet, which     before the first frame after every
                joins the next frame.                     reset.

@@ -520,7 +520,7 @@ one Newton step:
     e  = log2 S                                   (0 to 31)
     m  = floor(S * 2^(15 - e))                    (2^15 to 2^16 - 1)
     r0 = T(floor(m / 2^8) - 128)                  (257 to 510)
-    d  = (2^24 - m * r0) >> 7                     (signed, |d| < 2^10)
+    d  = (2^24 - m * r0) >> 7                     (signed, abs(d) < 2^10)
     R  = 128 r0 + ((r0 * d) >> 10)                (2^15 to 2^16 - 1)
 
 The seed table has 128 entries ``T(i) = floor(2^17 / (257 + 2 i) + 1/2)``,
