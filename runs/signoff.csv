@@ -1,15 +1,15 @@
 name,figure,value
 botda_fiber,bench_updates_per_cycle,1
-botda_fiber,cell_area_um2,355508
-botda_fiber,core_area_um2,537168
-botda_fiber,die_area_um2,1.6992e+06
+botda_fiber,cell_area_um2,353461
+botda_fiber,core_area_um2,581018
+botda_fiber,die_area_um2,1.74305e+06
 botda_fiber,excepted_endpoints,5276
 botda_fiber,exceptions,6
-botda_fiber,hold_slack_ns,0.077825
+botda_fiber,hold_slack_ns,0.084026
 botda_fiber,max_delays_ns,9.5238
 botda_fiber,period_ns,9.5238
-botda_fiber,power_mw,26.2924
-botda_fiber,setup_slack_ns,0.99353
+botda_fiber,power_mw,25.7992
+botda_fiber,setup_slack_ns,0.974728
 botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
-botda_fiber,wire_length_um,943026
+botda_fiber,wire_length_um,939791
