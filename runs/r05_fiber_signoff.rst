@@ -66,5 +66,5 @@ The static drop is fed over every TopMetal1 pin of the partition, as the
 command does for a block, so it leaves out the top's grid. The DC current
 density of the grid, checked by the project's own script on the command's
 currents, peaks at 4.4% of the Metal1 limit. Metal density was not checked
-by the DRC run. Two mutants survive, and the bench writer's reasoning for
-each is in the commit that added the last bench cases.
+by the DRC run. Two mutants survive, and the reasoning why no port shows
+them is in the message of the commit that added the last bench cases.
