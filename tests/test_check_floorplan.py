@@ -10,13 +10,19 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "floorplan"
 
 
-def run_check(def_file, tmp_path):
+# The small layouts hold a handful of cells, so they are judged as before
+# the freeze unless a test asks for the frozen band.
+def run_check(def_file, tmp_path, frozen=False):
     report = tmp_path / "floorplan.txt"
+    targets = (ROOT / "scripts" / "floorplan_targets.toml").read_text()
+    targets = targets.replace("frozen      = true", f"frozen      = {str(frozen).lower()}")
+    targets_file = tmp_path / "targets.toml"
+    targets_file.write_text(targets)
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
          "--def", str(def_file),
          "--config", str(CASES / "config.mk"),
-         "--targets", str(ROOT / "scripts" / "floorplan_targets.toml"),
+         "--targets", str(targets_file),
          "--report", str(report)],
         capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
@@ -51,3 +57,9 @@ def test_truncated_layout_fails(tmp_path):
     status, output = run_check(truncated, tmp_path)
     assert status == 2
     assert "could not run" in output
+
+
+def test_sparse_layout_misses_the_frozen_band(tmp_path):
+    status, output = run_check(CASES / "placed_good.def", tmp_path, frozen=True)
+    assert status == 1, output
+    assert "FAIL  utilization" in output
