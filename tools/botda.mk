@@ -5,7 +5,7 @@
 TOP         = build/botda
 TOP_FLOW    = flow/botda
 TOP_CONFIG  = $(TOP_FLOW)/config.mk
-TOP_SDC     = constraints/botda_func.sdc
+TOP_SDC     = constraints/botda.sdc
 TOP_RESULTS = $(TOP)/layout/results/ihp-sg13g2/botda/base
 TOP_LOGS    = $(TOP)/logs
 TOP_REPORTS = $(TOP)/reports
@@ -21,12 +21,18 @@ TOP_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: synth-top floorplan-top place-top htree-top partition-views-top clean-top FORCE
+.PHONY: synth-top floorplan-top place-top htree-top cts-top global-route-top route-top gds-top \
+        final-top partition-views-top clean-top FORCE
 
 synth-top:           $(TOP)/synth.v
 floorplan-top:       $(TOP)/floorplan.def
 place-top:           $(TOP)/place.def
 htree-top:           $(TOP)/htree/arrival.rpt
+cts-top:             $(TOP)/cts.def
+global-route-top:    $(TOP)/global_route.def
+route-top:           $(TOP)/route.def
+gds-top:             $(TOP)/final.gds
+final-top:           gds-top $(TOP)/final.png
 partition-views-top: $(TOP_VIEWS)/botda_fiber.lef
 
 # $(call top_stamp,NAME,FILES,WORDS,AFTER): a stamp whose date moves only when
@@ -97,6 +103,7 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.sha256
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(TOP_REPORTS) \
+	SYNTH_STAGES=$(TOP)/synth_stages \
 	NUM_CORES=$(THREADS) \
 	$(TOP_PIN) $(SYNTHESIZE) $(call top_logged,$(TOP_LOGS)/synth.log)
 
@@ -106,8 +113,8 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.sha256
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
                        $(TOP_FIBER_VIEWS)/botda_fiber.lef \
                        $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl rows.tcl pdn.tcl \
-                       supply_pins.tcl report.tcl) \
-                       $(addprefix flow/botda_fiber/,scan_swap.tcl tracks.tcl fastroute.tcl)
+                       supply_pins.tcl fastroute.tcl report.tcl) \
+                       $(addprefix flow/botda_fiber/,scan_swap.tcl tracks.tcl)
 
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(THREADS),$(TOP)/synth.v))
 
@@ -119,13 +126,13 @@ $(TOP)/floorplan.def: $(TOP_STAMPS)/floorplan.sha256
 	  $(call top_logged,$(TOP_LOGS)/floorplan.log)
 	ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb DEF_FILE=$@ \
 	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,floorplan_def) > /dev/null
-	$(call top_report,2_floorplan,2_floorplan.sdc,floorplan)
+	$(call top_report,2_floorplan,floorplan,placement)
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                   $(addprefix $(TOP_FLOW)/,ports.tcl report.tcl picture.tcl)
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                   $(addprefix $(TOP_FLOW)/,ports.tcl scan_stitch.tcl report.tcl picture.tcl)
 
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(THREADS),$(TOP)/floorplan.def))
 
@@ -133,7 +140,7 @@ $(TOP)/place.def: $(TOP_STAMPS)/place.sha256
 	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop \
 	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
 	  $(call top_logged,$(TOP_LOGS)/place.log)
-	$(call top_report,3_place,3_place.sdc,place)
+	$(call top_report,3_place,place,placement)
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ \
 	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,place_def) > /dev/null
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$@ IMAGE_FILE=$(TOP)/place.png \
@@ -142,12 +149,16 @@ $(TOP)/place.def: $(TOP_STAMPS)/place.sha256
 	  $(TOP_PIN) openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
 	  $(call top_logged,$(TOP_LOGS)/picture.log)
 
-# $(call top_report,STAGE,SDC,NAME): timing, size and spine use of a stage,
-# and its line in the run record
-top_report = REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_NAME=$(3) REPORT_DIR=$(abspath $(TOP_REPORTS)) \
+# $(call top_report,STAGE,NAME,PARASITICS): timing, clock, size and spine use
+# of a stage, and its line in the run record. A line may carry a note, as in
+# make route-top TOP_NOTE="...".
+TOP_NOTE ?=
+
+top_report = REPORT_STAGE=$(1) REPORT_NAME=$(2) REPORT_PARASITICS=$(3) REPORT_DIR=$(abspath $(TOP_REPORTS)) \
              REPORT_RUNS=$(abspath $(TOP_RUNS)) REPORT_SOURCE=$$(sha256sum $(TOP)/synth.v | cut -c1-12) \
-             $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_FLOW)/report.tcl,report_$(3)) \
-             $(call top_logged,$(TOP_LOGS)/report_$(3).log)
+             REPORT_NOTE="$(TOP_NOTE)" TREE_EXTRACT_ARGS="$(TOP_TREE_EXTRACT)" \
+             $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_FLOW)/report.tcl,report_$(2)) \
+             $(call top_logged,$(TOP_LOGS)/report_$(2).log)
 
 # ------------------------------------------------------------------------------
 # Clock H-tree
@@ -156,7 +167,7 @@ top_report = REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_NAME=$(3) REPORT_DIR=$(abs
 # slow session keeps its layout. Extraction of the tree's wires alone needs
 # laypnr to keep parasitics of a layout that is not wired through.
 TOP_TREE_EXTRACT = -allow_connection_faults
-TOP_HTREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/htree.tcl tools/botda.mk
+TOP_HTREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW)/htree.tcl tools/botda.mk
 
 $(eval $(call top_stamp,htree,$(TOP_HTREE_INPUTS),$(THREADS),$(TOP)/place.def))
 
@@ -169,6 +180,99 @@ $(TOP)/htree/arrival.rpt: $(TOP_STAMPS)/htree.sha256
 	    $(call top_logged,$(TOP_LOGS)/htree_$$corner.log); \
 	done
 	cat $(TOP)/htree/arrival_slow.rpt $(TOP)/htree/arrival_typ.rpt $(TOP)/htree/arrival_fast.rpt > $@
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair on the tree
+# ------------------------------------------------------------------------------
+# laypnr's own settings for the top (its cures against crosstalk are off)
+# come from a hook that the stage scripts source, and stay in the database.
+TOP_LAYOUT_HOOK = tools/botda_layout.tcl
+
+TOP_CTS_INPUTS = $(TOP)/htree/htree.odb $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                 $(TOP_LAYOUT_HOOK) $(addprefix $(TOP_FLOW)/,cts.tcl latency.tcl report.tcl) \
+                 $(addprefix $(TOP_FIBER_VIEWS)/botda_fiber_,fast.lib typ.lib)
+
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(THREADS),$(TOP)/htree/arrival.rpt))
+
+$(TOP)/cts.def: $(TOP_STAMPS)/cts.sha256
+	@mkdir -p $(TOP_REPORTS)
+	HTREE_DB=$(abspath $(TOP)/htree/htree.odb) LAYOUT_HOOK_TCL=$(abspath $(TOP_LAYOUT_HOOK)) \
+	  TREE_EXTRACT_ARGS="$(TOP_TREE_EXTRACT)" REPORT_DIR=$(abspath $(TOP_REPORTS)) \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_FLOW)/cts.tcl,4_1_cts) \
+	  $(call top_logged,$(TOP_LOGS)/cts.log)
+	$(call top_report,4_cts,cts,placement)
+	ODB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,cts_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Global route, repair and antenna diodes
+# ------------------------------------------------------------------------------
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                 $(addprefix $(TOP_FLOW)/,pre_global_route.tcl fastroute.tcl latency.tcl report.tcl)
+
+$(eval $(call top_stamp,global_route,$(TOP_GRT_INPUTS),$(THREADS),$(TOP)/cts.def))
+
+$(TOP)/global_route.def: $(TOP_STAMPS)/global_route.sha256
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-5_1_grt) $(call top_logged,$(TOP_LOGS)/global_route.log)
+	$(call top_report,5_1_grt,global_route,global_route)
+	ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_route_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+# Detailed routing starts only from a global route that has every edge within
+# its physical tracks and misses setup by 0.1 ns at most.
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                   $(addprefix $(TOP_FLOW)/,pre_detail_route.tcl post_detail_route.tcl latency.tcl report.tcl)
+
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(THREADS),$(TOP)/global_route.def))
+
+$(TOP)/route.def: $(TOP_STAMPS)/route.sha256
+	awk '/^setup WNS, slow/ { if ($$4 < -0.10) fail = 1 } \
+	     /^edges short of tracks/ { if ($$5 != "0") fail = 1 } \
+	     END { if (fail) print "Global route not ready for detailed routing"; exit fail }' \
+	  $(TOP_REPORTS)/global_route_summary.txt
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  $(call top_logged,$(TOP_LOGS)/route.log)
+	$(call top_report,5_route,route,extracted)
+	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,route_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# Final database, merged GDS and timing in both modes
+# ------------------------------------------------------------------------------
+# The GDS merge takes the partition's GDS and the SRAMs' with the cells. A
+# cell that no GDS draws is left empty by the merge, which the check fails.
+PARTITION_GDS_FILE = build/botda_fiber/final.gds
+TOP_FINAL_INPUTS   = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+                     $(PARTITION_GDS_FILE) $(addprefix $(TOP_FLOW)/,latency.tcl report.tcl gds_cells.py)
+
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(THREADS),$(TOP)/route.def))
+
+$(TOP)/final.def: $(TOP_STAMPS)/final.sha256
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report) \
+	  $(call top_logged,$(TOP_LOGS)/final.log)
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-gds) $(call top_logged,$(TOP_LOGS)/gds.log)
+	$(TOP_PIN) klayout -b -r $(TOP_FLOW)/gds_cells.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	  -rd top=botda -rd report=$(abspath $(TOP_REPORTS))/final_gds_cells.txt \
+	  -rd sources="$(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_SRAMS)/gds/$(TOP_SRAM).gds $(PARTITION_GDS_FILE)" \
+	  $(call top_logged,$(TOP_LOGS)/gds_cells.log)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(call top_report,6_final,final_$$mode,extracted); \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP)/final.gds $(TOP)/final.v: $(TOP)/final.def
+
+$(TOP)/final.png: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  LEF_FILES="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
+	  $(TOP_SRAMS)/lef/$(TOP_SRAM).lef $(TOP_FIBER_VIEWS)/botda_fiber.lef" \
+	  $(TOP_PIN) openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	  $(call top_logged,$(TOP_LOGS)/final_picture.log)
 
 clean-top:
 	rm -rf $(TOP) $(dir $(TOP_RUNS))

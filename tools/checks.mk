@@ -120,7 +120,7 @@ check-flat-timing: $(TOP_NETLIST) $(FIBER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(corner)),$(FIBER_SPEF_$(corner)),$(FLAT_PARTITIONS),$(FLAT_TAP_PINS),constraints/botda_$(mode).sdc,$(mode),$(corner),$(CHECKS)/flat/botda_$(mode)_$(corner).txt) || status=1;)) \
+	  $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(corner)),$(FIBER_SPEF_$(corner)),$(FLAT_PARTITIONS),$(FLAT_TAP_PINS),constraints/botda.sdc,$(mode),$(corner),$(CHECKS)/flat/botda_$(mode)_$(corner).txt) || status=1;)) \
 	tail -n 1 $(CHECKS)/flat/botda_*_*.txt; \
 	exit $$status
 
