@@ -332,11 +332,11 @@ CI_TOP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SRAM_VIEW)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
               $(SRAM_VIEW)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda_func.sdc tools/synth.tcl tools/tools.mk
+$(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda.sdc tools/synth.tcl tools/tools.mk
 	@mkdir -p $(CI)/botda/reports
 	DESIGN_NAME=botda \
 	VERILOG_FILES="$(CI_TOP_RTL)" \
-	SDC_FILE=constraints/botda_func.sdc \
+	SDC_FILE=constraints/botda.sdc \
 	SLOW_LIB_FILES="$(CI_TOP_LIBS)" \
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
 	PLATFORM_DIR=$(KIT_DIR) \

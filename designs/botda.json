@@ -71,7 +71,7 @@
   "flow": {
     "config": "flow/botda/config.mk",
     "sdc": [
-      "constraints/botda_func.sdc"
+      "constraints/botda.sdc"
     ]
   },
   "goal": {

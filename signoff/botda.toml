@@ -16,11 +16,11 @@ gds   = "build/botda/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/botda_func.sdc"]
+sdc  = ["constraints/botda.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/botda_shift.sdc"]
+sdc  = ["constraints/botda.sdc"]
 
 # =============================================================================
 # Macros

@@ -59,10 +59,14 @@ set tap_length   [expr {$tap_x(1) - $tap_x(0)}]
 # ------------------------------------------------------------------------------
 # Rows and tracks of the north band
 # ------------------------------------------------------------------------------
+# Only rows that run the whole width serve, since the first row above the
+# partitions is cut back to the spine by their halos.
+set core_box [$block getCoreArea]
 set band_rows {}
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] >= $fiber_top} {
-    lappend band_rows [list [[$row getBBox] yMin] $row]
+  set box [$row getBBox]
+  if {[$box yMin] >= $fiber_top && [$box xMin] <= [$core_box xMin] && [$box xMax] >= [$core_box xMax]} {
+    lappend band_rows [list [$box yMin] $row]
   }
 }
 set band_rows [lsort -integer -index 0 -unique $band_rows]
@@ -140,16 +144,23 @@ set cell(root)   sg13g2_buf_16
 set cell(branch) sg13g2_buf_16
 set cell(tap)    sg13g2_buf_16
 
-# The pin that the drop lands on: the widest Metal1 shape of the cell's pin
+# The pin that the drop lands on: the tallest Metal1 shape of the cell's pin,
+# nearest the cell's middle. A horizontal bar such as the output's lies under
+# the supply fingers, where the via's Metal1 breaks spacing, so an upright
+# finger is taken where there is one. The first via of the stack follows the
+# shape, and the result is {x y via}.
 proc landing {master pin_name} {
+  set middle [expr {[$master getWidth] / 2}]
   set best {}
-  set best_area -1
+  set best_key {}
   foreach mpin [[$master findMTerm $pin_name] getMPins] {
     foreach box [$mpin getGeometry] {
-      set area [expr {[$box dx] * [$box dy]}]
-      if {$area > $best_area} {
-        set best_area $area
-        set best [list [centre_x $box] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set key [list [$box dy] [expr {-abs([centre_x $box] - $middle)}]]
+      if {$best_key eq "" || [lindex $key 0] > [lindex $best_key 0] || \
+          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+        set best_key $key
+        set via [expr {[$box dy] > [$box dx] ? "Via1_YY_s" : "Via1_XY_s"}]
+        set best [list [centre_x $box] [expr {([$box yMin] + [$box yMax]) / 2}] $via]
       }
     }
   }
@@ -176,12 +187,12 @@ proc place_buffer {name kind row x pins} {
 }
 
 proc pin_point {inst pin} {
-  lassign [landing [$inst getMaster] $pin] pin_x pin_y
+  lassign [landing [$inst getMaster] $pin] pin_x pin_y via
   lassign [$inst getLocation] x y
   if {[$inst getOrient] eq "MX"} {
     set pin_y [expr {[[$inst getMaster] getHeight] - $pin_y}]
   }
-  return [list [expr {$x + $pin_x}] [expr {$y + $pin_y}]]
+  return [list [expr {$x + $pin_x}] [expr {$y + $pin_y}] $via]
 }
 
 set root [place_buffer clk_root root $top_row $root_x X]
@@ -243,19 +254,21 @@ foreach iterm $sinks {
 # Wires
 # ------------------------------------------------------------------------------
 # TopMetal2 runs along the tracks and TopMetal1 drops to each pin, with a
-# stack of vias from TopMetal1 down to the cell's Metal1 pin.
+# stack of vias from TopMetal1 down to the cell's Metal1 pin. Metal2 to
+# Metal4 hold nothing but the stack there, so stretched vias (_s) give each
+# of them its minimum area.
 set trunk_layer [$tech findLayer TopMetal2]
 set top_via     [$tech findVia TopVia2EWNS]
-set stack       [lmap name {TopVia1EWNS Via4_XY Via3_XY Via2_XY Via1_XY} { $tech findVia $name }]
+set stack       [lmap name {TopVia1EWNS Via4_XY Via3_YY_s Via2_XX_s} { $tech findVia $name }]
 
 # From a junction on a TopMetal2 track down to a pin
 proc drop {encoder junction inst pin} {
-  global top_via stack
-  lassign [pin_point $inst $pin] x y
+  global top_via stack tech
+  lassign [pin_point $inst $pin] x y first_via
   $encoder newPath $junction ROUTED
   $encoder addTechVia $top_via
   $encoder addPoint $x $y
-  foreach via $stack {
+  foreach via [concat $stack [$tech findVia $first_via]] {
     $encoder addTechVia $via
   }
   $encoder addITerm [$inst findITerm $pin]
