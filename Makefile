@@ -347,3 +347,22 @@ $(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda.sdc tools/synth.tcl tools/t
 	SYNTH_STAGES=$(CI)/botda/synth_stages \
 	NUM_CORES=$(THREADS) \
 	$(SYNTHESIZE) $(call logged,$(CI)/botda/synth.log)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every level from its sources to GDS, the partition first because the top
+# reads its views and its passing run, then the project's own checks. Each
+# sign-off run is whole, and one runs at a time.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-fiber signoff-top
+
+signoff: signoff-fiber signoff-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
+
+signoff-fiber: final-fiber
+	signoff run signoff/botda_fiber.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-fiber final-top
+	signoff run signoff/botda.toml -j $(SIGNOFF_CORES)

@@ -75,3 +75,28 @@ ADC inputs is already relative to the partitions' own clock. The remaining
 difference is the tap spread and the OCV on the branches that are not
 shared, which the partition's negative minimum input delay reserves (see the
 plan, section 7). Flat hold timing at the fast corner is the check.
+
+3 Changes during implementation
+===============================
+
+The following changes to the plan were made while the design was built.
+Each was worked through against the same concrete cases as the review, and
+the table gives the case that decided it and the test that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Change                                   Covered by
+===== ========================================= ======================================== ================================
+IC-1  Four partitions and the spine synthesize  ``TAPS`` set to 4, within the range      Run r01, every bench run
+      to 107,446 cells at ``TAPS`` = 6 against  that the plan accepts. The prototype is
+      a plan of 76,000.                         32 taps long.
+IC-2  A trigger missed during the clear or a    The missed count runs from one drain     ``fiber:test=short_windows``,
+      drain was cleared when the next window    header to the next, so such triggers     ``fiber:test=reset_mid_window``
+      opened and never reported.                reach the following window's header.
+IC-3  An inner partition cannot know that a     Commands for the outer fiber cut         ``fiber:test=chain``
+      command for the outer fiber is malformed  through. A head always starts a new
+      before it has forwarded its head.         command, and the outer decoder drops
+                                                what is cut.
+IC-4  ADC and partition scan ports reached      Rows along the south edge under each     Sign-off electrical check of the
+      partition pins with no buffer at the      partition hold the port buffers.         top
+      top.
+===== ========================================= ======================================== ================================
