@@ -180,6 +180,26 @@ foreach instance $partitions {
 }
 
 # ------------------------------------------------------------------------------
+# ADC inputs
+# ------------------------------------------------------------------------------
+# The top's ADC budget counts from the mean clock arrival at the registers,
+# so hold at the partitions' pin registers shows whether the partitions'
+# negative minimum covers the tap spread and branch variation.
+foreach instance $partitions {
+  set pins [get_pins -quiet [lmap name {adc_sample[*] adc_trigger} { string cat $instance / $name }]]
+  if {$pins eq ""} {
+    finish 2 "FLAT TIMING FAIL ($instance has no ADC pins)"
+  }
+  set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    say [format "%-28s no timed path" "adc $instance"]
+    lappend missed "adc $instance"
+    continue
+  }
+  slack_line "adc $instance, hold" [get_property [lindex $paths 0] slack]
+}
+
+# ------------------------------------------------------------------------------
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 # Every flop and SRAM clock pin counts. Skew is the spread of the late

@@ -40,13 +40,19 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # Floorplan
 # ------------------------------------------------------------------------------
 # outline.tcl sets the strip from the partition's outline and these widths,
-# rounded to whole sites and rows. The areas below are those of a partition
-# of 1,450.08 um by 1,171.8 um.
-export DIE_AREA  = 0 0 6851.04 1315.44
-export CORE_AREA = 40.32 41.58 6810.72 1273.86
+# rounded to whole sites and rows. The areas below are those of the frozen
+# partition (1,450.08 um by 1,202.04 um).
+#
+# The macros stand STRIP_SOUTH_ROWS rows above the core's south edge. Below
+# each partition's ADC and scan pins these rows hold the port buffers and
+# their hold and repair cells. The top row is lost to the macro halo, and
+# three rows in all were too few, so hold cells spilled into the spine.
+export DIE_AREA  = 0 0 6851.04 1360.80
+export CORE_AREA = 40.32 41.58 6810.72 1319.22
 
 export STRIP_MARGIN     = 40.0
 export STRIP_NORTH      = 100.0
+export STRIP_SOUTH_ROWS = 4
 export SPINE_WIDTH      = 850.0
 export FIBER_CHANNEL    = 40.0
 export SPINE_CLEARANCE  = 20.0

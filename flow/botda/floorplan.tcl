@@ -36,7 +36,12 @@ proc instances_of {master_name} {
 # Partitions
 # ------------------------------------------------------------------------------
 # Fibers 0 and 1 are mirrored (MY) so that every inner edge faces the spine.
-# All four sit on the south edge of the core, below the north band.
+# All four stand on the south rows of the core, below the north band.
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set floor_y    [expr {$core_bottom + $::env(STRIP_SOUTH_ROWS) * $row_height}]
+
 set fibers [instances_of botda_fiber]
 if {[llength $fibers] != 4} {
   utl::error FLW 931 "Expected 4 partitions, found [llength $fibers]."
@@ -58,7 +63,7 @@ set fiber_places [list \
 
 foreach fiber $fibers place $fiber_places {
   lassign $place x orientation
-  place_macro -macro_name [lindex $fiber 0] -location [list $x $core_bottom] \
+  place_macro -macro_name [lindex $fiber 0] -location [list $x $floor_y] \
     -orientation $orientation -exact
   [lindex $fiber 1] setPlacementStatus FIRM
 }
@@ -66,10 +71,11 @@ foreach fiber $fibers place $fiber_places {
 # ------------------------------------------------------------------------------
 # Spine SRAMs
 # ------------------------------------------------------------------------------
-# The first result memory sits at the south end of the spine, turned (MX) so
-# that its pins face north, and the second at the north end, level with the
-# partitions' top edge, with its pins facing south. The fitter lies between
-# them and the stream logic in the north band above.
+# The first result memory sits at the south end of the spine, level with the
+# partitions and turned (MX) so that its pins face north, and the second at
+# the north end, level with the partitions' top edge, with its pins facing
+# south. The fitter lies between them and the stream logic in the north band
+# above.
 set srams [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 if {[llength $srams] != 2} {
   utl::error FLW 932 "Expected 2 result SRAMs, found [llength $srams]."
@@ -78,15 +84,12 @@ set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width  [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-set site       [[lindex [$block getRows] 0] getSite]
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
 set sram_x [expr {$spine_left + [snap [expr {($::env(SPINE_WIDTH) - $sram_width) / 2.0}] $site_width]}]
-set fiber_top [expr {$core_bottom + $fiber_height}]
-set north_y [expr {$core_bottom + floor(($fiber_top - $sram_height - $core_bottom) / $row_height) * $row_height}]
+set fiber_top [expr {$floor_y + $fiber_height}]
+set north_y [expr {$floor_y + floor(($fiber_top - $sram_height - $floor_y) / $row_height) * $row_height}]
 
 set sram_places [list \
-  [list $core_bottom MX] \
+  [list $floor_y MX] \
   [list $north_y     R0]]
 
 foreach sram $srams place $sram_places {
@@ -130,7 +133,8 @@ place_row $west [expr {$clock_x - $::pin_pitch * ([llength $west] + 1) / 2.0}] $
 place_row $east [expr {$clock_x + $::pin_pitch * ([llength $east] + 1) / 2.0}] $die_height
 
 # Each partition's ADC bus and scan chains enter straight below the pins
-# they feed, so those wires run upright across the ring.
+# they feed, so those wires run upright across the ring and the port
+# buffers' row.
 proc below_pin {port_name} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]

@@ -43,10 +43,11 @@ set fixed [expr {4 * $fiber_width + 2 * $channel + 2 * $clearance}]
 set core_width [whole [expr {$fixed + $::env(SPINE_WIDTH)}] $site_width up]
 
 # The north band above the partitions holds rows for the clock trunk's
-# buffers and the stream logic, and the ring beyond the core.
+# buffers and the stream logic, and the ring beyond the core. The south rows
+# below the macros hold the partitions' port buffers.
 set band_rows   [expr {ceil(($::env(STRIP_NORTH) - $margin_y) / $row_height - 1e-6)}]
 set fiber_rows  [expr {ceil($fiber_height / $row_height - 1e-6)}]
-set core_height [expr {($fiber_rows + $band_rows) * $row_height}]
+set core_height [expr {($::env(STRIP_SOUTH_ROWS) + $fiber_rows + $band_rows) * $row_height}]
 
 set core_right [expr {$margin_x + $core_width}]
 set core_top   [expr {$margin_y + $core_height}]
