@@ -163,9 +163,25 @@ Ring and margin, both sides    80
 Total                          6,850
 ============================== ==========
 
-A north band of about 100 um holds the power ring, the H-tree trunk and its
-buffers, and the stream and clock ports at the centre. The strip is about
-1,310 um high.
+A north band holds the H-tree trunk and its buffers, the stream and clock
+ports at the centre and the stream logic, and the ring runs outside the
+core. Rows under each partition's ADC and scan pins hold a buffer for each
+port that only reaches a partition pin, because the sign-off electrical
+check wants a buffer at every port. The following table derives the
+height.
+
+============================== ===========
+Item                           Height (um)
+============================== ===========
+Ring and margin, south         41.58
+Port rows (4 rows)             15.12
+Partitions (318 rows)          1,202.04
+North band (16 rows)           60.48
+Ring and margin, north         41.58
+Total                          1,360.80
+============================== ===========
+
+The strip is 6,851.04 um by 1,360.80 um (9.32 mm2).
 
 6 Clock
 =======
@@ -190,6 +206,11 @@ The west and east branch buffers sit midway between their two taps, 1,915
 um from the root and 745 um from each tap. The spine branch is matched to
 them in stages and load. Every branch uses the same cells, and the arrival
 spread of the taps must stay within 100 ps at the slow corner.
+
+The H-tree's root, branch and tap buffers are one cell (``sg13g2_buf_16``).
+The spine's branch carries one tap load where the others carry two, so its
+wire is folded to the side branches' length. On the routed layouts the
+taps arrive within 2 ps of each other at the slow corner.
 
 Each partition builds its own tree from its clock pin, and its timing views
 give that latency. The top builds the spine's tree from its tap to the same
@@ -271,7 +292,9 @@ freeze, as section 5.1 gives.
 
 Every flop is a muxed-D scan flop. Each partition has four chains and the
 spine four, so the top has 20 chains. Chains are stitched by location after
-global placement and balanced within 5%. In ``shift`` (``scan_en`` and
+global placement and balanced within 5% at each level: 658 or 659 flops in
+a partition chain and 1,028 in a spine chain. Shifting the longest chain
+at 25 MHz takes 41 us. In ``shift`` (``scan_en`` and
 ``test_mode`` at 1), every clock gate is forced on, the reset synchronizers
 are bypassed and the SRAM memory enables are held low.
 

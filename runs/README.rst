@@ -15,6 +15,7 @@ r02    botda_fiber  placement      +0.925    0      -0.154   0        n/a  393,1
 r03    botda_fiber  GDS            +0.894    0      +0.088   1        0    355,508   ``TAPS`` = 4, tree skew bound
 r04    botda        placement      +1.116    0      -0.182   0        n/a  461,210   Stand-in partition views
 r05    botda_fiber  sign-off       +0.975    0      +0.084   0        0    353,461   SIGNOFF PASS, frozen outline
+r06    botda        GDS            +1.033    0      +0.137   3,089    0    504,973   Flat timing passes, port rows
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
