@@ -124,7 +124,7 @@ export HOLD_SLACK_MARGIN  = 0.15
 # ------------------------------------------------------------------------------
 # The H-tree's nets are drawn on TopMetal1 and TopMetal2 and keep their wires
 # through routing.
-export TRUNK_NETS = clk_trunk clk_branch_west clk_branch_east clk_branch_spine
+export TRUNK_NETS = clk_trunk clk_branch_west_out clk_branch_east_out clk_branch_spine_out
 
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5

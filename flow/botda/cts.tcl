@@ -25,7 +25,7 @@ set folder $::env(REPORT_DIR)
 set trunk_nets  $::env(TRUNK_NETS)
 set trunk_cells {clk_root clk_branch_west clk_branch_east clk_branch_spine
                  clk_tap_fiber0 clk_tap_fiber1 clk_tap_spine clk_tap_fiber2 clk_tap_fiber3}
-set tap_nets    {clk_tap_fiber0 clk_tap_fiber1 clk_tap_spine clk_tap_fiber2 clk_tap_fiber3}
+set tap_nets    {clk_tap_fiber0_out clk_tap_fiber1_out clk_tap_spine_out clk_tap_fiber2_out clk_tap_fiber3_out}
 set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells $trunk_cells]
 
@@ -36,7 +36,7 @@ set_dont_touch [get_cells $trunk_cells]
 # insertion delay and balances them against the free registers. Built in one
 # call, the gated registers came out up to 0.9 ns later than the rest.
 set gated_nets {}
-foreach iterm [[$block findNet clk_tap_spine] getITerms] {
+foreach iterm [[$block findNet clk_tap_spine_out] getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[string match sg13g2_*lgcp* [$master getName]]} {
     lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -105,7 +105,7 @@ proc latencies {corner} {
 # stays early by more than half a buffer.
 set delay_cell [[ord::get_db] findMaster $::env(SPINE_DELAY_CELL)]
 set tap        [$block findInst clk_tap_spine]
-set tap_net    [$block findNet clk_tap_spine]
+set tap_net    [$block findNet clk_tap_spine_out]
 lassign [$tap getLocation] tap_x tap_y
 
 lassign [latencies slow] spine fiber

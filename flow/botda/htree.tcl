@@ -232,13 +232,13 @@ set trunk [clock_net clk_trunk]
 [$root findITerm X] connect $trunk
 foreach side {west east spine} {
   [$branch($side) findITerm A] connect $trunk
-  set branch_net($side) [clock_net clk_branch_$side]
+  set branch_net($side) [clock_net clk_branch_${side}_out]
   [$branch($side) findITerm X] connect $branch_net($side)
 }
 foreach {index side} {0 west 1 west 2 east 3 east spine spine} {
   [$tap($index) findITerm A] connect $branch_net($side)
   set name [expr {$index eq "spine" ? "clk_tap_spine" : "clk_tap_fiber$index"}]
-  set tap_net($index) [clock_net $name]
+  set tap_net($index) [clock_net ${name}_out]
   [$tap($index) findITerm X] connect $tap_net($index)
 }
 foreach iterm $sinks {
