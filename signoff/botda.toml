@@ -62,6 +62,16 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the release synchronizers, so rst_n drives every register's reset directly while the tester holds it still"
 
+# The partitions are hard blocks here, so rst_n ends at their pins. Each
+# releases it through its own two-flop synchronizer, which the partition's
+# own sign-off checks as a reset crossing.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_fiber0.rst_n", "u_fiber1.rst_n", "u_fiber2.rst_n", "u_fiber3.rst_n"]
+modes  = ["func"]
+reason = "each partition synchronizes rst_n inside, with the synchronizer that its own sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
