@@ -112,8 +112,11 @@ utl::info FLW 942 "$made port rows in [llength $below] rows below the macros."
 # ------------------------------------------------------------------------------
 # SRAM pin keep-outs
 # ------------------------------------------------------------------------------
-# Keep-out along the pin edge of each spine SRAM
-set depth [expr {round($::env(SRAM_PIN_KEEPOUT) * $dbu)}]
+# Keep-out along the pin edge of each spine SRAM. It reaches 3 um past the
+# SRAM's sides, because a cell's n-well placed diagonally off the SRAM's
+# corner came closer than the rule NW.b1 allows to the SRAM's own n-well.
+set depth  [expr {round($::env(SRAM_PIN_KEEPOUT) * $dbu)}]
+set corner [expr {round(3.0 * $dbu)}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
@@ -127,5 +130,5 @@ foreach inst [$block getInsts] {
     set bottom [expr {[$box yMin] - $depth}]
     set top    [$box yMin]
   }
-  odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top
+  odb::dbBlockage_create $block [expr {[$box xMin] - $corner}] $bottom [expr {[$box xMax] + $corner}] $top
 }
