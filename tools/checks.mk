@@ -139,7 +139,6 @@ check-flat-fiber: $(FIBER_NETLIST)
 # The drop and the grid currents come from sign-off's ir check where it has
 # run, and for the partition otherwise from a run of its own at the timer's
 # default activity.
-FIBER_FLOORPLAN_DEF ?= build/botda_fiber/floorplan.def
 TOP_PLACED_DEF      ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) build/botda/place.def)
 FIBER_GRID          ?= $(CHECKS)/grid/botda_fiber
 FIBER_FINAL_SPEF    ?= build/botda_fiber/layout/results/ihp-sg13g2/botda_fiber/base/6_final.spef
@@ -159,7 +158,7 @@ TARGETS = python3 scripts/check_targets.py
 check-targets: $(if $(filter $(FIBER_GRID),$(FIBER_IR)),$(FIBER_GRID)/VDD.voltage.csv)
 	@mkdir -p $(CHECKS)/targets
 	@status=0; \
-	$(TARGETS) utilization --def $(FIBER_FLOORPLAN_DEF) $(addprefix --lef ,$(FIBER_LEFS_ALL)) \
+	$(TARGETS) utilization --def $(FIBER_FINAL_DEF) $(addprefix --lef ,$(FIBER_LEFS_ALL)) \
 	  --report $(CHECKS)/targets/utilization.txt || status=1; \
 	$(TARGETS) channels --def $(TOP_PLACED_DEF) $(addprefix --lef ,$(TOP_LEFS_ALL)) \
 	  --report $(CHECKS)/targets/channels.txt || status=1; \
