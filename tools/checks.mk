@@ -9,7 +9,7 @@ CHECKS_PIN   = taskset -c $(CHECKS_CPUS)
 .PHONY: checks check-scan check-scan-top check-xcheck check-xcheck-gates check-flat-timing \
         check-flat-fiber check-targets check-selftests
 
-checks: check-scan check-xcheck check-xcheck-gates check-flat-timing check-targets check-selftests
+checks: check-scan check-scan-top check-xcheck check-xcheck-gates check-flat-timing check-targets check-selftests
 
 # ------------------------------------------------------------------------------
 # Simulator and timer
