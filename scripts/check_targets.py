@@ -166,8 +166,11 @@ def via_geometry(words, units):
         at = words.index(keyword)
         return [int(value) / units for value in words[at + 1:at + 1 + count]]
 
-    if "ROWCOL" in words and "CUTSIZE" in words:
-        rows, columns = (int(value) for value in words[words.index("ROWCOL") + 1:words.index("ROWCOL") + 3])
+    # A generated via without ROWCOL has a single cut
+    if "CUTSIZE" in words:
+        rows, columns = 1, 1
+        if "ROWCOL" in words:
+            rows, columns = (int(value) for value in words[words.index("ROWCOL") + 1:words.index("ROWCOL") + 3])
         cut_width, cut_height = numbers("CUTSIZE", 2)
         space_x, space_y = numbers("CUTSPACING", 2) if "CUTSPACING" in words else (0.0, 0.0)
         enclosure = numbers("ENCLOSURE", 4) if "ENCLOSURE" in words else [0.0] * 4
