@@ -16,6 +16,7 @@ r03    botda_fiber  GDS            +0.894    0      +0.088   1        0    355,5
 r04    botda        placement      +1.116    0      -0.182   0        n/a  461,210   Stand-in partition views
 r05    botda_fiber  sign-off       +0.975    0      +0.084   0        0    353,461   SIGNOFF PASS, frozen outline
 r06    botda        GDS            +1.033    0      +0.137   3,089    0    504,973   Flat timing passes, port rows
+r07    botda        sign-off       +1.155    0      +0.128   3,158    0    506,522   SIGNOFF PASS
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures

@@ -1,4 +1,18 @@
 name,figure,value
+botda,bench_fit_cycles_per_bin,8
+botda,cell_area_um2,506522
+botda,core_area_um2,8.65013e+06
+botda,die_area_um2,9.3229e+06
+botda,excepted_endpoints,8246
+botda,exceptions,6
+botda,hold_slack_ns,0.128052
+botda,max_delays_ns,9.5238
+botda,period_ns,9.5238
+botda,power_mw,133.053
+botda,setup_slack_ns,1.15498
+botda,synth_cells,23719
+botda,timed_endpoints,25421
+botda,wire_length_um,1.5427e+06
 botda_fiber,bench_updates_per_cycle,1
 botda_fiber,cell_area_um2,353461
 botda_fiber,core_area_um2,581018
