@@ -72,6 +72,10 @@ Mutants caught                     30 of 30, 20/20
 Cells, all levels                  93,666
 ================================== =============== ================
 
+The project's current-density check read the command's grid currents of
+both levels. The worst segment of the top is a Metal1 rail in the north
+band at 33.9% of its DC limit, and no via or strap passes 8%.
+
 4 Not checked
 =============
 
@@ -79,7 +83,3 @@ The top's DRC ran without the kit's extra rules (``extra_rules = false``,
 printed by the command), which ran clean on the partition's own GDS, and
 without the density rules. The partitions are black boxes in the top's
 DRC and LVS and passed in r05.
-
-The project's current-density check read the command's grid currents of
-both levels. The worst segment of the top is a Metal1 rail in the north
-band at 33.9% of its DC limit, and no via or strap passes 8%.
