@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views.tcl : partition abstract and one corner's timing view
+# views.tcl : block abstract and one corner's timing view
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,6 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # clock-to-output.
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
 
 # Parasitics at the corner's capacitance
 # The final extraction is nominal. Sign-off reads the slow corner at 12% more
@@ -19,7 +20,7 @@ set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 set in [open $::env(RESULTS_DIR)/6_final.spef]
 set text [read $in]
 close $in
-set spef $folder/botda_fiber_$corner.spef
+set spef $folder/${design}_$corner.spef
 set out [open $spef w]
 puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
 close $out
@@ -38,8 +39,8 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 
 # Views
-write_timing_model -library_name botda_fiber_$corner $folder/botda_fiber_$corner.lib
+write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $folder/botda_fiber.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 file delete $spef
