@@ -21,7 +21,7 @@ TOP_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: synth-top floorplan-top place-top htree-top cts-top global-route-top route-top gds-top \
+.PHONY: synth-top floorplan-top place-top htree-top cts-top global-route-top route-top gds-top views-top \
         final-top partition-views-top clean-top FORCE
 
 synth-top:           $(TOP)/synth.v
@@ -32,7 +32,7 @@ cts-top:             $(TOP)/cts.def
 global-route-top:    $(TOP)/global_route.def
 route-top:           $(TOP)/route.def
 gds-top:             $(TOP)/final.gds
-final-top:           gds-top $(TOP)/final.png
+final-top:           gds-top views-top $(TOP)/final.png
 partition-views-top: $(TOP_VIEWS)/botda_fiber.lef
 
 # $(call top_stamp,NAME,FILES,WORDS,AFTER): a stamp whose date moves only when
@@ -276,3 +276,23 @@ $(TOP)/final.png: $(TOP)/final.def
 
 clean-top:
 	rm -rf $(TOP) $(dir $(TOP_RUNS))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The top's abstract and timing views, one corner a session, from its
+# constraints without driving cells, as for the partition.
+TOP_VIEWS_SDC = $(TOP)/views/botda_views.sdc
+
+views-top: $(TOP)/botda.lef
+
+$(TOP)/botda.lef: $(TOP)/final.def constraints/botda.sdc flow/botda_fiber/views.tcl
+	@mkdir -p $(TOP)/views
+	grep -v set_driving_cell constraints/botda.sdc > $(TOP_VIEWS_SDC)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP)/views) VIEW_CONSTRAINTS=$(TOP_VIEWS_SDC) \
+	    $(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),run RUN_SCRIPT=flow/botda_fiber/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) $(call top_logged,$(TOP_LOGS)/views_$$corner.log); \
+	done
+	cp $(TOP)/views/botda_slow.lib $(TOP)/views/botda_typ.lib $(TOP)/views/botda_fast.lib $(TOP)
+	cp $(TOP)/views/botda.lef $@
