@@ -42,3 +42,12 @@ export LAYOUT_ROUTE_OVERFLOW = GRT-9038\] Overflow: ([0-9]+) tracks.* ([0-9]+) e
 export LAYOUT_ROUTE_OVERFULL = GRT-9010\] [0-9]+ gcell edges exceed .* by ([0-9]+) tracks; (.*)
 export LAYOUT_FREE_TRACKS    = all have free tracks
 export LAYOUT_VIOLATIONS     = DRT-0199\]\s+Number of violations = ([0-9]+)
+
+# ------------------------------------------------------------------------------
+# Tools present
+# ------------------------------------------------------------------------------
+.PHONY: ci-tools
+ci-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
