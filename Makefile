@@ -267,10 +267,10 @@ include tools/checks.mk
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 CI       = build/ci
-CI_STEPS = tests signoff-fiber signoff-top flow eqcheck early-fiber early-top floorplan
+CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan
 
 # Mutant draws need more cores than the rest of the steps.
 CI_SIGNOFF_CORES ?= 8
@@ -305,9 +305,9 @@ ci-signoff-top:
 	signoff run signoff/botda.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 
-ci-eqcheck: $(FIBER)/global_place.v
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-fiber \
-	  EQCHECK_NETLIST=$(FIBER)/global_place.v EQCHECK_STAGES=$(FIBER)/synth_stages EQCHECK_RUN=global_place
+ci-equivalence: $(FIBER)/global_place.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_NETLIST=$(FIBER)/global_place.v EQUIVALENCE_STAGES=$(FIBER)/synth_stages EQUIVALENCE_RUN=global_place
 
 ci-early-fiber: $(FIBER)/global_place.def
 	signoff run signoff/botda_fiber.toml --early $(FIBER)/global_place.def
