@@ -45,3 +45,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fit_cycles_per_bin"   # fitter throughput, one bin per 8 cycles
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"               # strip frozen with the partitions' outline: 6,851.04 x 1,360.80 um
+max = 9323000

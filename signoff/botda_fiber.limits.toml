@@ -28,3 +28,7 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "bench_updates_per_cycle"    # one read-modify-write every cycle of a window
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"               # outline frozen at 52% utilization: 1,450.08 x 1,202.04 um
+max = 1743100
