@@ -366,3 +366,34 @@ signoff-fiber: final-fiber
 
 signoff-top: signoff-fiber final-top
 	signoff run signoff/botda.toml -j $(SIGNOFF_CORES)
+
+# ------------------------------------------------------------------------------
+# Release checks beyond the routine sign-off runs
+# ------------------------------------------------------------------------------
+# The top's DRC with the kit's extra rules. Routine runs of the top leave them
+# out (signoff/botda.toml); this target runs the drc check alone with them on,
+# from a copy of the configuration that differs in that one key.
+DRC_EXTRA       = build/signoff/botda_drc_extra
+DRC_EXTRA_CORES ?= 6
+
+.PHONY: drc-extra-top antenna antenna-fiber antenna-top
+
+drc-extra-top: final-top
+	@mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/botda.toml > build/drc_extra/botda.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/botda.toml
+	signoff run build/drc_extra/botda.toml --only drc --out $(DRC_EXTRA) -j $(DRC_EXTRA_CORES)
+
+# Antenna ratios with only diodes over 0.16 um2 counted, on the final GDS of
+# each level. Nets that cross a partition's edge are judged only here.
+ANTENNA_CPUS ?= 10-11
+
+antenna: antenna-fiber antenna-top
+
+antenna-fiber: final-fiber
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(FIBER)/final.gds \
+	  --top botda_fiber --out $(FIBER)/antenna
+
+antenna-top: final-top
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds build/botda/final.gds \
+	  --top botda --out build/botda/antenna
