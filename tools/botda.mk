@@ -246,7 +246,8 @@ $(TOP)/route.def: $(TOP_STAMPS)/route.sha256
 # cell that no GDS draws is left empty by the merge, which the check fails.
 PARTITION_GDS_FILE = build/botda_fiber/final.gds
 TOP_FINAL_INPUTS   = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                     $(PARTITION_GDS_FILE) $(addprefix $(TOP_FLOW)/,latency.tcl report.tcl gds_cells.py)
+                     $(PARTITION_GDS_FILE) $(addprefix $(TOP_FLOW)/,latency.tcl report.tcl gds_cells.py) \
+                     flow/botda_fiber/gds_dates.py
 
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(THREADS),$(TOP)/route.def))
 
@@ -262,7 +263,7 @@ $(TOP)/final.def: $(TOP_STAMPS)/final.sha256
 	  SIGNOFF_MODE=$$mode $(call top_report,6_final,final_$$mode,extracted); \
 	done
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	python3 flow/botda_fiber/gds_dates.py $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.def $@
 
 $(TOP)/final.gds $(TOP)/final.v: $(TOP)/final.def
