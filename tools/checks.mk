@@ -107,8 +107,10 @@ FLAT_TAP_PINS   = clk_tap_fiber0/A clk_tap_fiber1/A clk_tap_spine/A clk_tap_fibe
 
 FIBER_SPEF_slow ?= build/botda_fiber/reports/final_func_slow.spef
 FIBER_SPEF_fast ?= build/botda_fiber/reports/final_func_fast.spef
+FIBER_SPEF_typ  ?= build/botda_fiber/reports/final_func.spef
 TOP_SPEF_slow   ?= build/botda/reports/final_func_slow.spef
 TOP_SPEF_fast   ?= build/botda/reports/final_func_fast.spef
+TOP_SPEF_typ    ?= build/botda/reports/final_func.spef
 
 # $(call flat_session,TOP,NETLISTS,SPEF,PARTITION_SPEF,PARTITIONS,TAPS,SDC,MODE,CORNER,REPORT)
 flat_session = FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SPEF=$(3) FLAT_PARTITION_SPEF=$(4) \
@@ -119,7 +121,7 @@ flat_session = FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SPEF=$(3) FLAT_PARTITION_
 check-flat-timing: $(TOP_NETLIST) $(FIBER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
-	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach mode,func shift,$(foreach corner,slow typ fast, \
 	  $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(corner)),$(FIBER_SPEF_$(corner)),$(FLAT_PARTITIONS),$(FLAT_TAP_PINS),constraints/botda.sdc,$(mode),$(corner),$(CHECKS)/flat/botda_$(mode)_$(corner).txt) || status=1;)) \
 	tail -n 1 $(CHECKS)/flat/botda_*_*.txt; \
 	exit $$status
