@@ -17,6 +17,7 @@ r04    botda        placement      +1.116    0      -0.182   0        n/a  461,2
 r05    botda_fiber  sign-off       +0.975    0      +0.084   0        0    353,461   SIGNOFF PASS, frozen outline
 r06    botda        GDS            +1.033    0      +0.137   3,089    0    504,973   Flat timing passes, port rows
 r07    botda        sign-off       +1.155    0      +0.128   3,158    0    506,522   SIGNOFF PASS
+r08    both         checks         n/a       n/a    n/a      n/a      0    n/a       Extra DRC rules, strict antennas
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
