@@ -355,6 +355,7 @@ $(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda.sdc tools/synth.tcl tools/t
 # reads its views and its passing run, then the project's own checks. Each
 # sign-off run is whole, and one runs at a time.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-fiber signoff-top
 
@@ -362,10 +363,10 @@ signoff: signoff-fiber signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
 
 signoff-fiber: final-fiber
-	signoff run signoff/botda_fiber.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/botda_fiber.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-fiber final-top
-	signoff run signoff/botda.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/botda.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Release checks beyond the routine sign-off runs
@@ -397,3 +398,47 @@ antenna-fiber: final-fiber
 antenna-top: final-top
 	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds build/botda/final.gds \
 	  --top botda --out build/botda/antenna
+
+# Metal density of each level's GDS against the kit's rules. Fill is left to
+# the chip, so a layer under a minimum is reported and only one over a
+# maximum fails.
+DENSITY      = build/density
+DENSITY_CPUS ?= 13-14
+
+.PHONY: density
+
+density: $(DENSITY)/botda.txt $(DENSITY)/botda_fiber.txt
+
+$(DENSITY)/botda.txt: $(TOP)/final.gds scripts/metal_density.py
+	@mkdir -p $(@D)
+	taskset -c $(DENSITY_CPUS) python3 scripts/metal_density.py $< --top botda --report $@ --threads 2
+
+$(DENSITY)/botda_fiber.txt: $(FIBER)/final.gds scripts/metal_density.py
+	@mkdir -p $(@D)
+	taskset -c $(DENSITY_CPUS) python3 scripts/metal_density.py $< --top botda_fiber --report $@ --threads 2
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# Every view of both levels in one folder, with a manifest. The parasitics
+# and the slacks that the constraints are held to come from each level's
+# last sign-off run, which must have judged the same files.
+HANDOFF         = build/handoff
+HANDOFF_WORK    = build/handoff_work
+HANDOFF_CPUS   ?= 8-9
+HANDOFF_RUN     = taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --timer "$(TIMER)" \
+                  --out $(HANDOFF) --work $(HANDOFF_WORK)
+SIGNOFF_REPORTS = build/signoff/botda_fiber/report.json build/signoff/botda/report.json
+
+.PHONY: handoff
+
+handoff: final-fiber final-top $(FIBER_NETLIST) $(TOP_NETLIST) density $(SIGNOFF_REPORTS)
+	$(HANDOFF_RUN) build
+	sed -E '/^set_output_delay 4\.8000 .*-max .*\{m_axis_tvalid\}/s/^set_output_delay 4\.8000/set_output_delay 8.8000/' \
+	  $(HANDOFF)/botda_func.sdc > $(HANDOFF_WORK)/botda_func_moved.sdc
+	test "$$(grep -c '^set_output_delay 8.8000' $(HANDOFF_WORK)/botda_func_moved.sdc)" -eq 1
+	@echo "A port delay moved by 4 ns must fail the comparison:"
+	! $(HANDOFF_RUN) check --level botda --mode func --sdc $(HANDOFF_WORK)/botda_func_moved.sdc --corner slow
+
+$(SIGNOFF_REPORTS) &:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-top
