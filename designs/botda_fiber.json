@@ -29,6 +29,7 @@
   "bench": {
     "top": "botda_fiber_tb",
     "files": [
+      "tb/sum_bank_check.sv",
       "tb/botda_fiber_tb.sv"
     ],
     "inc": [],

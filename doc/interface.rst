@@ -239,7 +239,9 @@ Sum index ``bin * 8 + tone`` holds a 32-bit unsigned sum. The bank is
 shot, the power of every tone of every accumulated bin is added to its sum,
 modulo 2^32 (4,096 shots of the largest power do not wrap). One
 read-modify-write starts every cycle. The same address recurs after 8 cycles
-at the earliest, so no bypass is needed.
+at the earliest, so no bypass is needed. Every read-modify-write and every
+sum that a drain sends (section 4.5) reads one word of one bank, and no bank
+is read at any other time, so at most one bank is read in a cycle.
 
 A last-frame tag travels with the data from the FIR to the accumulator. The
 window ends when the last write of its last shot has been done.

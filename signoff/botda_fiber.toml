@@ -84,3 +84,16 @@ reason = "asynchronous assertion from outside, release through the two-flop sync
 
 [power]
 workload = "test=workload"
+
+# =============================================================================
+# Extra bench
+# =============================================================================
+
+# The main bench may not reach inside the design. This one binds a monitor
+# into every sum bank and fails on two banks read in one cycle, a read on a
+# write port, or a window whose banks were not each read exactly once per
+# shot and once for the drain of every word.
+[[extra_bench]]
+top      = "botda_fiber_tb"
+files    = ["tb/sum_bank_monitor.sv", "tb/botda_fiber_tb.sv"]
+plusargs = ["+test=tones", "+test=short_windows", "+test=reset_mid_window", "+test=chain"]

@@ -95,10 +95,10 @@ module botda_fiber_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    if (errors == 0) begin
+    if (errors == 0 && sum_bank_check::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", errors);
+      $display("%0d errors", errors + sum_bank_check::errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -439,6 +439,7 @@ module botda_fiber_tb;
           fail($sformatf("unexpected drain flit %09h", ichn_up_data));
         end else begin
           expected = up_expected[up_index];
+          sum_bank_check::drained(expected[35:0], fiber_id);
           if (ichn_up_data !== expected[35:0]) begin
             fail($sformatf("drain flit %0d (burst position %0d): expected %09h, seen %09h", up_index,
                            up_burst_position, expected[35:0], ichn_up_data));
@@ -633,6 +634,7 @@ module botda_fiber_tb;
     #(period_ns * 0.1);
     rst_n = 1'b0;
     checking = 1'b1;
+    sum_bank_check::restart();
     release_edge = cycle + low_cycles + 1;
     dut_release = release_edge;
     spine_release = release_edge + spine_offset;
@@ -830,6 +832,7 @@ module botda_fiber_tb;
           end
           $display("test %s: %0d drain flits and %0d forwarded flits checked in %0d cycles", test_name,
                    up_index_published, forward_index_published, cycle);
+          sum_bank_check::report();
           if (dominant_checks > 0) begin
             $display("%0d bins checked for power in their own tone only", dominant_checks);
           end
