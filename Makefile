@@ -442,3 +442,14 @@ handoff: final-fiber final-top $(FIBER_NETLIST) $(TOP_NETLIST) density $(SIGNOFF
 
 $(SIGNOFF_REPORTS) &:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-top
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The README's picture of the strip, drawn from the merged GDS with every
+# level of the hierarchy, and committed
+.PHONY: pictures
+
+pictures: $(TOP)/final.gds scripts/gds_picture.py
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/final.gds \
+	  -rd png=doc/images/botda_strip.png -rd width=1400
