@@ -9,82 +9,215 @@ Alappuzha-BOTDA integration notes
 SG13G2, routed on Metal1 to TopMetal2. It abuts the ADC capture block on its
 south edge and the packet fabric and pump timing block on its north edge. It
 holds four copies of the hardened partition ``botda_fiber`` and two result
-SRAMs, and has one clock and one active-low reset. Its ports and their
-behaviour are specified in the interface specification.
+SRAMs, and has one clock, ``clk`` at 105 MHz (9.5238 ns), and one active-low
+asynchronous reset, ``rst_n``. The behaviour of its ports is given in the
+interface specification.
 
-2 Hand-off views
-================
+Every figure in these notes comes from release 1.0 (run r09), unless a
+section names another run.
 
-The following table lists the views that the Makefile builds, all under
-``build/``. None of them is kept in the repository, because each is rebuilt
-from it by ``make final-fiber final-top`` (about 6 minutes) or by
-``make signoff``, which also signs both levels off.
+2 Hand-off folder
+=================
 
-============================== ===============================================
-View                           File
-============================== ===============================================
-GDS, partitions merged         ``build/botda/final.gds``
-LEF abstract                   ``build/botda/botda.lef``
-Liberty, per corner            ``build/botda/botda_{slow,typ,fast}.lib``
-Netlist                        ``build/botda/final.v``
-Parasitics, per mode, corner   ``build/botda/reports/final_{func,shift}_{slow,fast}.spef``
-Constraints, all modes         ``constraints/botda.sdc``
-Partition GDS, LEF, Liberty    ``build/botda_fiber/final.gds``, ``botda_fiber.lef``,
-                               ``botda_fiber_{slow,typ,fast}.lib``
-H-tree script, tap report      ``flow/botda/htree.tcl``,
-                               ``build/botda/htree/arrival_{slow,typ,fast}.rpt``
-============================== ===============================================
+``make handoff`` collects every view of both levels into ``build/handoff/``
+and writes ``MANIFEST.tsv`` there, with the size and SHA-256 of each file and
+the commit that the views were built from. It needs a passing sign-off run
+of each level on the same files, which ``make signoff`` gives, and stops if a
+view has changed since. The following table lists the folder.
 
-The Liberty views are written one corner a session, from the constraints
-without driving cells, and include the clock tree's latency in every arc.
+=================================== ==========================================
+File                                Contents
+=================================== ==========================================
+``botda.gds``                       Top GDS, partitions and SRAMs merged
+``botda.lef``, ``botda_fiber.lef``  Abstracts of the top and of the partition
+``LEVEL_{slow,typ,fast}.lib``       Timing views of both levels
+``botda.v``, ``botda_fiber.v``      Routed netlists, antenna diodes included
+``LEVEL_{slow,typ,fast}.spef``      Sign-off's extraction at each corner
+``LEVEL_{func,shift}.sdc``          Constraints of each level and mode
+``clock/htree.tcl``                 Script that draws the top's H-tree
+``clock/arrival_{slow,typ,fast}``   Tap arrivals of the H-tree
+``notes/LEVEL_density.txt``         Metal density of each level's GDS
+``timing_check.txt``                Slacks from the folder against sign-off
+=================================== ==========================================
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C) of the kit's standard cells, with the SRAMs' own views.
+(1.32 V, -40 C) of the kit's standard cells, with the SRAMs' own views (the
+fast SRAM view is at -55 C). The Liberty views are written one corner a
+session from the constraints without driving cells, and include the clock
+tree's latency in every arc.
 
-3 Pins
-======
+Each SDC reads alone in a timer: it sources no file, reads no environment
+variable, holds numbers only and has the mode's case analysis written in. The
+port delays count from the clock arrival at one reference register, named
+in the file's header with the mean clock arrival of all registers at each
+corner. ``make handoff`` reads each SDC back with the folder's netlist and
+SPEF, one corner a session, and holds the worst setup and hold slack to
+sign-off's for the same mode and corner within 1% of the period.
+In release 1.0 the largest difference of the 24 pairs was 23 ps (partition,
+functional mode, typical setup), against 95 ps allowed. The comparison also
+runs once with a stream output delay moved by 4 ns, which must fail it.
 
-The clock and the two stream ports enter at the centre of the north edge,
-``s_axis_`` and ``rst_n`` west of ``clk`` and ``m_axis_`` east of it. Each
-ADC bus and the scan ports of that fiber's partition enter on the south edge
-under the partition's centre, and the spine's scan ports, ``scan_en`` and
-``test_mode`` at the south centre. Pins are on Metal4, 2.88 um apart. Every
-port has a buffer inside the block.
-
-4 Timing
-========
-
-The block is timed against the mean clock arrival at its registers, which
-includes its own clock tree of about 2.2 ns at the slow corner (0.85 ns at
-the fast corner). The following table gives the port budgets that the
-block was closed with, in the functional mode.
-
-====================== ============ ============ =============================
-Ports                  Input max    Input min    Output max / min
-====================== ============ ============ =============================
-``adcN_*``             3.8 ns       0 ns         n/a
-``s_axis_*``           4.8 ns       0 ns         4.8 ns / 0 ns
-``m_axis_*``           4.8 ns       0 ns         4.8 ns / 0 ns
-Scan and test ports    25%          0            25% / 0
-====================== ============ ============ =============================
-
-In scan shift (40 ns) every port has a quarter of the period. ``rst_n`` is
-asynchronous and bounded by one functional period. The drive assumed at
-every input is ``sg13g2_buf_4`` and the load at every output 10 fF.
-
-5 Power
+3 Ports
 =======
 
-The block's supply pins are the north and south sides of its TopMetal2 ring
-(VDD and VSS). The static drop inside the block is 0.28% at the workload's
-133 mW, within the 1.5% share of the 3% budget per rail that the block
-holds, so the chip's own grid may take the other 1.5%.
+All pins are on Metal4, 2.88 um apart, with a buffer inside the block. The
+following table gives each port with its edge, its place along that edge and
+its budget in the functional mode. Input and output budgets are the delays
+outside the block, counted from the block's mean clock arrival at its
+registers (section 4). In scan shift (40 ns) every data port has 10 ns, a
+quarter of the period, with a minimum of 0.
+
+==================== ==== ====== ====== ==================== =================
+Port                 Dir  Width  Edge   x (um)               Max / min budget
+==================== ==== ====== ====== ==================== =================
+``clk``              in   1      north  3,425.76             clock
+``rst_n``            in   1      north  3,422.88             asynchronous
+``s_axis_tdata``     in   32     north  3,322.08 - 3,411.36  4.8 / 0 ns
+``s_axis_tvalid``    in   1      north  3,414.24             4.8 / 0 ns
+``s_axis_tlast``     in   1      north  3,417.12             4.8 / 0 ns
+``s_axis_tready``    out  1      north  3,420.00             4.8 / 0 ns
+``m_axis_tready``    in   1      north  3,428.64             4.8 / 0 ns
+``m_axis_tvalid``    out  1      north  3,431.52             4.8 / 0 ns
+``m_axis_tlast``     out  1      north  3,434.40             4.8 / 0 ns
+``m_axis_tdata``     out  32     north  3,437.28 - 3,526.56  4.8 / 0 ns
+``adc0_trigger``     in   1      south  762.24               3.8 / 0 ns
+``adc0_sample``      in   12     south  765.12 - 796.80      3.8 / 0 ns
+``adc1_trigger``     in   1      south  2,252.16             3.8 / 0 ns
+``adc1_sample``      in   12     south  2,255.04 - 2,286.72  3.8 / 0 ns
+``adc2_sample``      in   12     south  4,564.32 - 4,596.00  3.8 / 0 ns
+``adc2_trigger``     in   1      south  4,598.88             3.8 / 0 ns
+``adc3_sample``      in   12     south  6,054.24 - 6,085.92  3.8 / 0 ns
+``adc3_trigger``     in   1      south  6,088.80             3.8 / 0 ns
+``scan_out[0:3]``    out  4      south  736.32 - 744.96      2.381 / 0 ns
+``scan_in[0:3]``     in   4      south  747.84 - 756.48      2.381 / 0 ns
+``scan_out[4:7]``    out  4      south  2,226.24 - 2,234.88  2.381 / 0 ns
+``scan_in[4:7]``     in   4      south  2,237.76 - 2,246.40  2.381 / 0 ns
+``scan_in[8:11]``    in   4      south  3,412.80 - 3,430.08  2.381 / 0 ns
+``scan_out[8:11]``   out  4      south  3,415.68 - 3,432.96  2.381 / 0 ns
+``scan_en``          in   1      south  3,435.84             2.381 / 0 ns
+``test_mode``        in   1      south  3,438.72             2.381 / 0 ns
+``scan_in[12:15]``   in   4      south  4,604.64 - 4,613.28  2.381 / 0 ns
+``scan_out[12:15]``  out  4      south  4,616.16 - 4,624.80  2.381 / 0 ns
+``scan_in[16:19]``   in   4      south  6,094.56 - 6,103.20  2.381 / 0 ns
+``scan_out[16:19]``  out  4      south  6,106.08 - 6,114.72  2.381 / 0 ns
+==================== ==== ====== ====== ==================== =================
+
+The x places are pin centres from the block's west edge. ``rst_n`` is
+asserted asynchronously and released through the block's synchronizers. Its
+paths are bounded by one functional period, from the pin and without clock
+latency, and have no hold check. The drive assumed at every input is
+``sg13g2_buf_4`` and the load at every output 10 fF. In the functional mode
+``scan_en`` and ``test_mode`` must be held at 0, and in scan shift at 1.
+
+4 Clock
+=======
+
+``clk`` enters at the centre of the north edge. A drawn H-tree on TopMetal2
+and TopMetal1 (``clock/htree.tcl``) carries it to five taps of equal delay,
+one over each partition's clock pin and one for the spine, whose own tree
+is built to the partitions' latency. The following table gives the clock at
+each corner: the mean arrival at the top's registers, which the port
+budgets count from, and from flat timing of both levels together the latest
+arrival at any register, the skew between registers and the spread of the
+five tap arrivals.
+
+======== ================== ================= ========== ==================
+Corner   Mean arrival (ns)  Insertion, latest Skew (ns)  Tap spread (ps)
+                                (ns)
+======== ================== ================= ========== ==================
+slow     1.907              2.191             0.350      2
+typical  1.232              1.328             0.200      1
+fast     0.850              0.858             0.129      1
+======== ================== ================= ========== ==================
+
+The limits are 5.1 ns of insertion delay, 0.6 ns of skew and 100 ps of tap
+spread. The mean arrival is sign-off's, from the registers of the top level
+alone, and the other figures come from the project's flat timing with each
+level's own extraction.
+
+5 Power and supply
+==================
+
+The supply pins are the sides of the block's TopMetal2 ring, VDD and VSS,
+each on both the north and the south edge, along the block's full width
+(VDD 10.32 to 6,840.72 um, VSS 24.32 to 6,826.72 um). The chip's grid should
+join them along their length on both edges. The block holds a static drop
+of 1.5% of each rail, so the chip's own grid may take the other 1.5% of the
+3% budget. The following table gives the static drop that sign-off found in
+each level at the workload's activity, with the partition as its own block.
+
+=============== ================== ==================
+Level           Static drop        Share of 1.5%
+=============== ================== ==================
+``botda``       0.28% (3.38 mV)    19%
+``botda_fiber`` 0.02% (0.23 mV)    1%
+=============== ================== ==================
+
+The top's figure is measured from its ring to the pins of its cells,
+SRAMs and partitions, and the partition's from its own supply pins, so the
+two add up for a cell inside a partition (0.30%). The following table gives
+the power of the block at the workload, at the typical corner, from
+sign-off's run of the top with the workload's activity. Each partition
+counts with the 25.8 mW of its own run, and leakage, 7 uW in all, is
+included in the groups.
+
+======================= ===========
+Group                   Power (mW)
+======================= ===========
+Partitions and SRAMs    103.61
+Sequential              16.76
+Clock                   8.27
+Combinational           4.42
+Total                   133.05
+======================= ===========
 
 6 Test
 ======
 
-The block has 20 scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 3, 4 to 7, 12 to 15 and 16 to 19 lie in fibers 0, 1, 2 and 3 (658 or
-659 flops each), and chains 8 to 11 in the spine (1,028 flops each). In
-shift, ``scan_en`` and ``test_mode`` are 1, every clock gate is open, the
-reset synchronizers pass ``rst_n`` through, and the SRAMs are disabled. In
+The block has 20 scan chains, ``scan_in[k]`` to ``scan_out[k]``. In shift,
+``scan_en`` and ``test_mode`` are 1, every clock gate is open, the reset
+synchronizers pass ``rst_n`` through and the SRAMs are disabled. In
 functional operation both are 0. The SRAMs' BIST ports are tied inactive.
+The following table gives the chains. The spine's chains are longer than the
+partitions', so they set the shift time: 1,028 shift cycles load every chain,
+41.1 us at the shift clock of 40 ns.
+
+=========== =============== ==================
+Chains      Place           Flops each
+=========== =============== ==================
+0 to 3      Fiber 0         658, 658, 658, 659
+4 to 7      Fiber 1         658, 658, 658, 659
+8 to 11     Spine           1,028
+12 to 15    Fiber 2         658, 658, 658, 659
+16 to 19    Fiber 3         658, 658, 658, 659
+=========== =============== ==================
+
+The project's shift simulation passes a pattern through all 20 chains of
+the routed netlists (14,644 scan flops).
+
+7 Metal density
+===============
+
+Metal fill is left to the chip. The following table gives the drawn density
+of each metal of the top's merged GDS against the kit's density rules: the
+global minimum and maximum, and the lowest and highest density of the 800 um
+windows, at a 400 um step, that the kit's rules set for Metal1 to Metal5.
+
+=========== ========== ======== ======== ============ ============= ========
+Layer       Density    Min      Max      Lowest       Highest       Needs
+                                         window       window
+=========== ========== ======== ======== ============ ============= ========
+Metal1      28.28%     35%      60%      26.78%       31.13%        fill
+Metal2      23.07%     35%      60%      15.18%       22.57%        fill
+Metal3      26.45%     35%      60%      17.64%       25.75%        fill
+Metal4      25.89%     35%      60%      17.39%       24.74%        fill
+Metal5      12.73%     35%      60%      8.73%        13.76%        fill
+TopMetal1   23.26%     25%      70%      n/a          n/a           fill
+TopMetal2   32.39%     25%      70%      n/a          n/a           none
+=========== ========== ======== ======== ============ ============= ========
+
+No layer is over a maximum. Every metal but TopMetal2 lies under its
+minimum, and the windows' own minimum is 25%, so the chip's fill must reach
+into the block. Metal5 needs the most, and its emptiest window lies over
+the spine (x 3,200 to 4,000 um). The partition's own report is in the
+hand-off folder.

@@ -134,6 +134,13 @@ is not would shrink the core and leave the SRAMs off the edges. The SRAMs carry
 halos of 40 um at their sides, which keep the 79 um gaps free of logic, and
 12 um above and below.
 
+The routed partition is shown below, with its four sum SRAMs in two rows
+and their pins facing the logic band between them.
+
+.. image:: images/botda_fiber_final.png
+   :width: 420
+   :alt: Routed botda_fiber partition
+
 The north SRAMs are placed R0 and the south SRAMs MX, so that every SRAM
 pin faces the logic band and no chain signal crosses a macro. The ADC bus
 and the scan ports enter in the south gap and the clock in the north gap.
