@@ -7,9 +7,10 @@ CHECKS_CPUS ?= 8-10
 CHECKS_PIN   = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-scan check-scan-top check-xcheck check-xcheck-gates check-flat-timing \
-        check-flat-fiber check-targets check-selftests
+        check-flat-fiber check-targets check-selftests check-equivalence
 
-checks: check-scan check-scan-top check-xcheck check-xcheck-gates check-flat-timing check-targets check-selftests
+checks: check-scan check-scan-top check-xcheck check-xcheck-gates check-flat-timing check-targets check-selftests \
+        check-equivalence
 
 # ------------------------------------------------------------------------------
 # Simulator and timer
@@ -179,6 +180,17 @@ check-targets: $(if $(filter $(FIBER_GRID),$(FIBER_IR)),$(FIBER_GRID)/VDD.voltag
 	  --current $(TOP_IR)/VDD.current.csv --current $(TOP_IR)/VSS.current.csv \
 	  --report $(CHECKS)/targets/current_botda.txt || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalence of the routed netlists
+# ------------------------------------------------------------------------------
+# Sign-off's own rtl check leaves some products of the FFT and the fitter to
+# random simulation, so both routed netlists are also proved here, the top
+# with its partitions as black boxes and with one seeded fault that must fail.
+check-equivalence:
+	$(CHECKS_PIN) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_NETLIST=build/botda_fiber/final.v EQUIVALENCE_RUN=final
+	$(CHECKS_PIN) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top-fault
 
 # ------------------------------------------------------------------------------
 # Self-tests on faulty inputs

@@ -34,3 +34,53 @@ equivalence-fiber:
 	cp tools/eqcheck/botda_fiber.yaml $$work/job.yaml; \
 	cd $$work; \
 	eqcheck --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+# The top's netlist against the top's own RTL. The partitions enter as their
+# Liberty view on both sides and the result SRAMs as the kit's, so that all
+# six are compared at their pins.
+TOP_EQUIVALENCE_NETLIST ?= build/botda/final.v
+TOP_EQUIVALENCE_STAGES  ?= build/botda/synth_stages
+TOP_EQUIVALENCE_RUN     ?= final
+
+EQCHECK_RESULT_RAM = $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+EQCHECK_PARTITION  = build/botda_fiber/botda_fiber_slow.lib
+EQCHECK_TOP_RTL    = $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv, \
+                     $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda.json'))['files']))"))
+
+.PHONY: equivalence-top equivalence-top-fault
+equivalence-top:
+	@test -f $(TOP_EQUIVALENCE_NETLIST) || { echo "equivalence-top: no netlist $(TOP_EQUIVALENCE_NETLIST)"; exit 1; }
+	@test -d $(TOP_EQUIVALENCE_STAGES) || { echo "equivalence-top: no synthesis stages $(TOP_EQUIVALENCE_STAGES)"; exit 1; }
+	set -e; \
+	work=$$(realpath build)/eqcheck/botda_$(TOP_EQUIVALENCE_RUN); \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	gatesyn ref --top botda --lib $(EQCHECK_CELLS) --lib $(EQCHECK_RESULT_RAM) --lib $(EQCHECK_PARTITION) \
+	  --remove-port scan_out --findings $$work/in/ref.findings -o $$work/in/ref.v $(EQCHECK_TOP_RTL); \
+	python3 tools/eqcheck/remove_ports.py --top botda --port scan_out $(TOP_EQUIVALENCE_NETLIST) $$work/in/net.v; \
+	cp $(EQCHECK_CELLS) $$work/in/stdcell.lib; \
+	cp $(EQCHECK_RESULT_RAM) $$work/in/sram.lib; \
+	cp $(EQCHECK_PARTITION) $$work/in/partition.lib; \
+	cp -r $(TOP_EQUIVALENCE_STAGES) $$work/in/stages; \
+	cp tools/eqcheck/botda.yaml $$work/job.yaml; \
+	cd $$work; \
+	eqcheck --config job.yaml
+
+# The same proof on a copy of the netlist with one AND gate turned into an OR
+# gate must end in a difference (exit 1).
+equivalence-top-fault: equivalence-top
+	set -e; \
+	good=$$(realpath build)/eqcheck/botda_$(TOP_EQUIVALENCE_RUN); \
+	work=$$good-fault; \
+	rm -rf $$work; \
+	cp -r $$good $$work; \
+	rm -f $$work/report.json $$work/eqcheck.log; \
+	sed -i '0,/ sg13g2_and2_1 /s// sg13g2_or2_1 /' $$work/in/net.v; \
+	test "$$(grep -c ' sg13g2_or2_1 ' $$work/in/net.v)" -gt "$$(grep -c ' sg13g2_or2_1 ' $$good/in/net.v)"; \
+	cd $$work; \
+	status=0; eqcheck --config job.yaml > fault.log 2>&1 || status=$$?; \
+	grep -h "Verdict" fault.log | tail -n 1; \
+	test $$status -eq 1
