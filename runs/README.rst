@@ -19,6 +19,7 @@ r06    botda        GDS            +1.033    0      +0.137   3,089    0    504,9
 r07    botda        sign-off       +1.155    0      +0.128   3,158    0    506,522   SIGNOFF PASS
 r08    both         checks         n/a       n/a    n/a      n/a      0    n/a       Extra DRC rules, strict antennas
 r09    both         release        +1.155    0      +0.128   3,158    0    506,522   Release 1.0, clean checkout
+r10    both         checks         n/a       n/a    n/a      n/a      n/a  n/a       Routed netlists proved equal
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
