@@ -49,6 +49,10 @@ Both levels passed with the release bars, and so did every own check.
     28 files in build/handoff, commit 4ac495908832
     PASS hand-off
 
+Every check line and note that the command printed for both levels is
+kept in ``r09_release_signoff.txt``, and the hand-off's table of 24 slack
+pairs in ``r09_handoff_timing.txt``.
+
 Every figure that the command records equals the one in ``runs/signoff.csv``
 from r05 and r07, so the file was not written again. The GDS files are
 byte for byte those of r08, on which the kit's extra rules and the strict
