@@ -137,6 +137,34 @@ check-flat-fiber: $(FIBER_NETLIST)
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Reset distribution
+# ------------------------------------------------------------------------------
+# Arrival, depth, recovery and removal of each level's synchronized reset, in
+# functional mode at the slow and fast corners, for the run record. The top
+# is timed flat, so the partition's reset is seen at its place there too.
+RESET          = $(CHECKS)/reset
+RESET_FIBER    = u_reset_sync.stage2_q*
+RESET_TOP      = u_spine.u_reset_sync.stage2_q* u_fiber0/u_reset_sync.stage2_q*
+
+.PHONY: reset-report
+
+reset-report: $(TOP_NETLIST) $(FIBER_NETLIST)
+	@mkdir -p $(RESET)
+	@status=0; \
+	$(foreach corner,slow fast, \
+	  RESET_SOURCES="$(RESET_FIBER)" FLAT_TOP=botda_fiber FLAT_NETLISTS="$(FIBER_NETLIST)" \
+	    FLAT_SPEF=$(FIBER_SPEF_$(corner)) FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func \
+	    FLAT_CORNER=$(corner) FLAT_LIBERTY="$(LIBS_$(corner))" FLAT_REPORT=$(RESET)/botda_fiber_$(corner).txt \
+	    $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(RESET)/botda_fiber_$(corner).log 2>&1 || status=1; \
+	  RESET_SOURCES="$(RESET_TOP)" FLAT_TOP=botda FLAT_NETLISTS="$(TOP_NETLIST) $(FIBER_NETLIST)" \
+	    FLAT_SPEF=$(TOP_SPEF_$(corner)) FLAT_PARTITION_SPEF=$(FIBER_SPEF_$(corner)) \
+	    FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=constraints/botda.sdc SIGNOFF_MODE=func \
+	    FLAT_CORNER=$(corner) FLAT_LIBERTY="$(LIBS_$(corner))" FLAT_REPORT=$(RESET)/botda_$(corner).txt \
+	    $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(RESET)/botda_$(corner).log 2>&1 || status=1;) \
+	cat $(RESET)/botda_fiber_slow.txt $(RESET)/botda_fiber_fast.txt $(RESET)/botda_slow.txt $(RESET)/botda_fast.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Layout targets
 # ------------------------------------------------------------------------------
 # The drop and the grid currents come from sign-off's ir check where it has
@@ -196,7 +224,8 @@ check-equivalence:
 # Self-tests on faulty inputs
 # ------------------------------------------------------------------------------
 # Each check must fail on a swapped scan input, a register without reset, a
-# missing parasitics file and the faulty target cases.
+# missing parasitics file and the faulty target cases, and the reset report on
+# a source that matches no register.
 check-selftests: $(FIBER_NETLIST)
 	@mkdir -p $(CHECKS)/selftests
 	SCAN_NETLIST=$(FIBER_NETLIST) $(CHECKS_PIN) python3 -m pytest -q -p no:cacheprovider \
@@ -206,4 +235,9 @@ check-selftests: $(FIBER_NETLIST)
 	  FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_LIBERTY="$(LIBS_slow)" \
 	  FLAT_REPORT=$(CHECKS)/selftests/flat_missing_spef.txt $(CHECKS_PIN) $(TIMER) scripts/flat_timing.tcl \
 	  > $(CHECKS)/selftests/flat_missing_spef.log 2>&1; \
-	  status=$$?; tail -n 2 $(CHECKS)/selftests/flat_missing_spef.txt; test $$status -eq 2
+	  status=$$?; tail -n 2 $(CHECKS)/selftests/flat_missing_spef.txt; test $$status -eq 2 && \
+	RESET_SOURCES="u_absent.stage2_q*" FLAT_TOP=botda_fiber FLAT_NETLISTS=$(FIBER_NETLIST) \
+	  FLAT_SPEF=$(FIBER_SPEF_slow) FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func FLAT_CORNER=slow \
+	  FLAT_LIBERTY="$(LIBS_slow)" FLAT_REPORT=$(CHECKS)/selftests/reset_absent_source.txt \
+	  $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(CHECKS)/selftests/reset_absent_source.log 2>&1; \
+	  status=$$?; tail -n 2 $(CHECKS)/selftests/reset_absent_source.txt; test $$status -eq 1
