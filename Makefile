@@ -30,13 +30,15 @@ SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
 FIBER_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_VIEW)/lef/$(SRAM_NAME).lef
 
-.PHONY: synth-fiber floorplan-fiber global-place-fiber place-fiber cts-fiber \
+.PHONY: synth-fiber floorplan-fiber global-place-fiber spares-fiber reset-tree-fiber place-fiber cts-fiber \
         global-route-fiber route-fiber gds-fiber views-fiber final-fiber ci-flow \
         clean-fiber FORCE
 
 synth-fiber:        $(FIBER)/synth.v
 floorplan-fiber:    $(FIBER)/floorplan.def
 global-place-fiber: $(FIBER)/global_place.def
+spares-fiber:       $(FIBER)/spares.def
+reset-tree-fiber:   $(FIBER)/reset_tree.def
 place-fiber:        $(FIBER)/place.def
 cts-fiber:          $(FIBER)/cts.def
 global-route-fiber: $(FIBER)/global_route.def
@@ -133,18 +135,49 @@ $(FIBER)/global_place.def: $(STAMPS)/global_place.sha256
 	    $(call logged,$(FIBER_LOGS)/checks_global_place_$$mode.log); \
 	done
 	$(call report,3_3_place_gp,global_place,placement)
+	cp $(FIBER_RESULTS)/3_3_place_gp.odb $(FIBER_RESULTS)/3_3_global_place.odb
 	ODB_FILE=$(FIBER_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_place_def) > /dev/null
 
 # ------------------------------------------------------------------------------
+# Spare cells and reset tree
+# ------------------------------------------------------------------------------
+# Both stages work on the globally placed design. The spares are fixed where
+# they stand; the reset tree's buffers are legalized with the other cells.
+# The placement stage copies the reset tree's database to the name that the
+# flow's placement steps read.
+$(eval $(call stamp,spares,$(FIBER_RESULTS)/3_3_global_place.odb $(FIBER_CONFIG) tools/tools.mk \
+  $(addprefix $(FIBER_FLOW)/,stage.tcl spares.tcl),$(THREADS),$(FIBER)/global_place.def))
+
+$(FIBER)/spares.def: $(STAMPS)/spares.sha256
+	STAGE_INPUT=3_3_global_place.odb STAGE_OUTPUT=3_3_spares.odb STAGE_SCRIPT=$(FIBER_FLOW)/spares.tcl \
+	  SPARE_REPORT=$(abspath $(FIBER_REPORTS))/spares.txt \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/stage.tcl,spares) \
+	  $(call logged,$(FIBER_LOGS)/spares.log)
+	ODB_FILE=$(FIBER_RESULTS)/3_3_spares.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,spares_def) > /dev/null
+
+$(eval $(call stamp,reset_tree,$(FIBER_RESULTS)/3_3_spares.odb $(FIBER_CONFIG) tools/tools.mk \
+  $(addprefix $(FIBER_FLOW)/,stage.tcl reset_tree.tcl),$(THREADS),$(FIBER)/spares.def))
+
+$(FIBER)/reset_tree.def: $(STAMPS)/reset_tree.sha256
+	STAGE_INPUT=3_3_spares.odb STAGE_OUTPUT=3_3_reset_tree.odb STAGE_SCRIPT=$(FIBER_FLOW)/reset_tree.tcl \
+	  RESET_TREE_REPORT=$(abspath $(FIBER_REPORTS))/reset_tree.txt \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/stage.tcl,reset_tree) \
+	  $(call logged,$(FIBER_LOGS)/reset_tree.log)
+	ODB_FILE=$(FIBER_RESULTS)/3_3_reset_tree.odb DEF_FILE=$@ \
+	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,reset_tree_def) > /dev/null
+
+# ------------------------------------------------------------------------------
 # Placement through detailed placement
 # ------------------------------------------------------------------------------
-PLACE_INPUTS = $(FIBER_RESULTS)/3_3_place_gp.odb $(FIBER_CONFIG) tools/tools.mk \
+PLACE_INPUTS = $(FIBER_RESULTS)/3_3_reset_tree.odb $(FIBER_CONFIG) tools/tools.mk \
                $(addprefix $(FIBER_FLOW)/,checks.tcl report.tcl picture.tcl)
 
-$(eval $(call stamp,place,$(PLACE_INPUTS),$(THREADS),$(FIBER)/global_place.def))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(THREADS),$(FIBER)/reset_tree.def))
 
 $(FIBER)/place.def: $(STAMPS)/place.sha256
+	cp $(FIBER_RESULTS)/3_3_reset_tree.odb $(FIBER_RESULTS)/3_3_place_gp.odb
 	$(FIBER_PIN) $(call layout_flow,$(FIBER_CONFIG),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
 	  $(call logged,$(FIBER_LOGS)/place.log)
 	CHECK_STAGE=3_place CHECK_LEGAL=1 \
@@ -190,7 +223,7 @@ $(FIBER)/global_route.def: $(STAMPS)/global_route.sha256
 # Detailed routing starts only from a global route that has every edge within
 # its physical tracks and misses setup by 0.1 ns at most.
 ROUTE_INPUTS = $(FIBER_RESULTS)/5_1_grt.odb $(FIBER_CONFIG) tools/tools.mk \
-               $(addprefix $(FIBER_FLOW)/,pre_detail_route.tcl report.tcl)
+               $(addprefix $(FIBER_FLOW)/,pre_detail_route.tcl post_detail_route.tcl antenna_repair.tcl report.tcl)
 
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(THREADS),$(FIBER)/global_route.def))
 

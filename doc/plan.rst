@@ -321,3 +321,97 @@ spine has its own Metal1, Metal5 and TopMetal1 grid. The supply is fed
 along the north and south edges of the ring. The static IR drop limit of 3%
 per rail is shared out as 1.5% in a partition and 1.5% in the top, because
 the two drops add.
+
+10 Spare cells
+==============
+
+10.1 Group contents
+-------------------
+
+A fix made in metal after the base masks can only rewire cells that are
+already placed. Most fixes in this design change a control term of the
+sequencer, the chain or the registers (an inverted or gated enable, a
+missing qualifier), select a different source ahead of a register, correct
+a compare or a sign, add a state or pipeline bit, or mend hold or drive on
+a long net. Each spare group therefore holds the cells in the following
+table, with two of each of the smallest gates, which are the most used.
+
+==================== ===== ================================================
+Cell                 Count Use
+==================== ===== ================================================
+``sg13g2_inv_1``     2     Inverted term
+``sg13g2_inv_4``     1     Drive on a long net
+``sg13g2_buf_1``     1     Hold delay
+``sg13g2_buf_4``     1     Drive on a long net
+``sg13g2_nand2_1``   2     Gated term
+``sg13g2_nor2_1``    2     Gated term
+``sg13g2_a21oi_1``   1     Combined term in one stage
+``sg13g2_mux2_1``    1     Different source ahead of a register
+``sg13g2_xor2_1``    1     Compare, sign or parity
+``sg13g2_sdfrbpq_1`` 1     State or pipeline bit, the design's scan flop
+``sg13g2_dllrq_1``   1     Lockup latch between chains (active-low gate)
+``sg13g2_tiehi``     1     New constant
+``sg13g2_tielo``     4     Ties the group's 29 inputs, eight to a cell
+==================== ===== ================================================
+
+A group is 19 cells and 243.1 um2, laid in two neighbouring rows about
+34 um long. Every input is tied low, so the flop takes no clock and the flop
+and latch are held in reset, and every output is open. Each cell's name
+starts with ``spare_``, then the region and group number.
+
+10.2 Reach and spacing
+----------------------
+
+A fix routes from the logic to a spare and back, so its extra wire is twice
+the distance to the nearest group. At the slow corner an X1 gate of the kit
+loads at 4.3 to 4.9 ns/pF, and signal wire carries 0.173 fF/um, so each um
+of that detour costs about 0.75 ps. The worst setup slack of either level
+at sign-off is about 1 ns. A fix is allowed a third of it, 0.3 ns, for the
+detour, which leaves the rest for the spare's own delay (about 0.2 ns at a
+light load) and the slower edge that it passes on. That gives a reach of
+
+    reach = 0.3 ns / (2 x 0.75 ps/um) = 200 um
+
+The weakest spare, the AOI, loads at 8.7 ns/pF and reaches half as far,
+and the X4 buffer four times as far. Within each region the groups stand
+on a grid of the fewest columns and rows that leave no point farther than
+the reach from a group centre, counted along x plus y.
+
+10.3 Regions
+------------
+
+The spare stage runs on the globally placed design and finds its regions
+from the database: the partition's logic band between its SRAM rows, the
+spine between its two SRAMs, and the stretch of the top's north band that
+holds the top's placed logic. The north band is where the top's longest
+wires run, between the partitions and the spine. The south edge of the top
+holds only three rows under each partition's ADC and scan pins, 66 um long
+and about half filled with port and hold buffers, which leave no room for a
+group. The groups are placed fixed and are kept out of resizing, buffering
+and repair. The regions and groups are given in the README and in the
+integration notes.
+
+11 Reset distribution
+=====================
+
+Each level's synchronized reset leaves its bypass mux and reaches every
+register's asynchronous reset. Liberty limits each buffer to eight loads,
+so a tree of 8-way clusters needs ``ceil(log8 N)`` levels for ``N`` loads:
+four for the partition's 2,631 reset pins and five for the spine's 4,110.
+The reset-tree stage takes out the buffers that global placement put on the
+net, splits the loads in halves across the longer side of their box until
+each part fits one buffer, and places each buffer at the centre of its
+loads, level by level up to one root buffer, which the mux drives. Each buffer takes
+the smallest size that drives its estimated load (5 fF a pin and the wire
+to each load) with an edge of 0.4 ns or less at the slow corner. The tree
+is kept out of repair, as the spares are.
+
+12 Antenna margin
+=================
+
+The router repairs antennas after detailed routing. Its stock repair adds
+a diode or a metal jumper only to a net that is over the limit, and only
+until it is under, so a net can end just below the limit. The layout
+repairs instead every net over 85% of the cumulative-area limit, and
+routes again after each round, so that no net ends above a ratio of 170
+against 200.

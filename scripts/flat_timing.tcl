@@ -204,10 +204,26 @@ foreach instance $partitions {
 # ------------------------------------------------------------------------------
 # Every flop and SRAM clock pin counts. Skew is the spread of the late
 # arrivals, so the 5% derate between early and late does not count as skew.
+# Spare flops have their clock pins tied low until a fix uses them, so a
+# clock pin on a tie cell's net is counted apart.
+proc tied {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set latest  -1e30
 set earliest 1e30
 set unclocked {}
+set tied_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied $pin]} {
+    incr tied_pins
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend unclocked [get_full_name $pin]
@@ -223,6 +239,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 none_of "clock pins without a clock" $unclocked
+say [format "%-28s %8d" "clock pins tied low" $tied_pins]
 if {$latest > -1e30} {
   judge "insertion delay" $latest $max_insertion ns "at $latest_pin"
   say [format "%-28s %8.3f ns  at %s" "earliest clock arrival" $earliest $earliest_pin]

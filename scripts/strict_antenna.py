@@ -39,7 +39,7 @@ end
 File.open($ratio_report, 'w') do |file|
   file.puts "nets #{ratio_rows.size}"
   [[0, 'metal'], [1, 'via']].each do |column, kind|
-    ratio_rows.sort_by { |row| -row[column] }.first(5).each do |row|
+    ratio_rows.sort_by { |row| -row[column] }.first(10).each do |row|
       centre = row[2].center
       file.puts format('%s %.3f at %.2f %.2f', kind, row[column], centre.x * 0.001, centre.y * 0.001)
     end

@@ -53,6 +53,15 @@ stage  = "layout"
 reason = "the spine's scan flops are swapped in after the floorplan and its chains stitched after global placement, and the partitions bring their own stitched chains"
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["spare_*_dllrq_1"]
+reason = "spare lockup latches, one in each spare group, placed for metal fixes with every input tied low and the output open"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 

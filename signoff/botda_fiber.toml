@@ -63,6 +63,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL has the scan ports with its outputs tied low"
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["spare_*_dllrq_1"]
+reason = "spare lockup latches, one in each spare group, placed for metal fixes with every input tied low and the output open"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 

@@ -81,6 +81,16 @@ export PLACE_DENSITY         = 0.68
 export PRE_GLOBAL_PLACE_TCL  = flow/botda/ports.tcl
 export POST_GLOBAL_PLACE_TCL = flow/botda/scan_stitch.tcl
 
+# Spare groups stand in the spine and in the stretch of the north band that
+# holds the top's logic and long wires, as in the partition.
+export SPARE_PREFIX    = spare_
+export SPARE_REACH     = 200
+export SPARE_REGIONS   = spine north
+export SPARE_PARTITION = botda_fiber
+
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_PREFIX = reset_tree_
+
 # The spine's own chains, between the partitions' in the port numbering
 export SPINE_SCAN_BITS = 8 9 10 11
 
@@ -138,6 +148,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/botda/pre_global_route.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL  = flow/botda/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/botda/post_detail_route.tcl
+
+# Antenna repair to 15% below the limit, as in the partition
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ANTENNA_MARGIN               = 15
+export ANTENNA_ROUNDS               = 3
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -75,7 +75,7 @@ source $::env(DESIGN_DIR)/latency.tcl
 proc latencies {corner} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
       continue
     }

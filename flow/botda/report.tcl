@@ -126,7 +126,7 @@ if {$tree_built} {
   foreach corner {slow fast} {
     set view [partition_view $corner]
     set spine {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
       if {![get_property [$pin instance] is_macro]} {
         lappend spine [late_arrival [get_full_name $pin] $corner]
       }

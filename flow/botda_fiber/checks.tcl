@@ -48,9 +48,48 @@ foreach item $::unmatched {
 # ------------------------------------------------------------------------------
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
+# Spare flops and latches have their clock pins tied low until a fix uses
+# them, so an unclocked pin on a tie cell's net is counted apart.
+proc tied {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 with_output_to_variable setup_report { check_setup -verbose }
-if {[string trim $setup_report] ne ""} {
-  puts $setup_report
+set gaps {}
+set tied_pins 0
+set unclocked 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set unclocked 1
+    continue
+  }
+  if {$unclocked && [regexp {^  (\S+)$} $line -> name]} {
+    if {[tied $name]} {
+      incr tied_pins
+      continue
+    }
+    lappend gaps "unclocked $name"
+    continue
+  }
+  set unclocked 0
+  if {[string trim $line] ne ""} {
+    lappend gaps $line
+  }
+}
+if {$tied_pins} {
+  puts "check_setup ($mode): $tied_pins register clock pins tied low (spares)"
+}
+if {[llength $gaps]} {
+  puts [join $gaps "\n"]
   lappend failures "check_setup ($mode) reports gaps"
 }
 

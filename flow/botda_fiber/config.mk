@@ -60,6 +60,17 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = flow/botda_fiber/scan_stitch.tcl
 
+# Spare groups stand in the logic band at most SPARE_REACH from any point,
+# counted along x plus y (the plan derives the reach from the wire that a
+# fix can afford at 105 MHz).
+export SPARE_PREFIX  = spare_
+export SPARE_REACH   = 200
+export SPARE_REGIONS = band
+
+# The reset tree keeps Liberty's fanout limit of 8 on every buffer.
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_PREFIX = reset_tree_
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -98,5 +109,13 @@ export PRE_GLOBAL_ROUTE_TCL = flow/botda_fiber/pre_global_route.tcl
 # ------------------------------------------------------------------------------
 # Decap cells break Metal1 spacing (M1.b) in this kit, so the rows get plain
 # fill, placed before detailed routing.
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = flow/botda_fiber/pre_detail_route.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL  = flow/botda_fiber/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/botda_fiber/post_detail_route.tcl
+
+# The stock repair after detailed routing stops as soon as a net is under
+# the antenna limit, which left a net at 199.8 against 200. The hook repairs
+# to 15% below the limit instead, and routes again after each round.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ANTENNA_MARGIN               = 15
+export ANTENNA_ROUNDS               = 3
