@@ -21,11 +21,14 @@ TOP_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: synth-top floorplan-top place-top htree-top cts-top global-route-top route-top gds-top views-top \
+.PHONY: synth-top floorplan-top global-place-top spares-top reset-tree-top place-top htree-top cts-top global-route-top route-top gds-top views-top \
         final-top partition-views-top clean-top FORCE
 
 synth-top:           $(TOP)/synth.v
 floorplan-top:       $(TOP)/floorplan.def
+global-place-top:    $(TOP)/global_place.def
+spares-top:          $(TOP)/spares.def
+reset-tree-top:      $(TOP)/reset_tree.def
 place-top:           $(TOP)/place.def
 htree-top:           $(TOP)/htree/arrival.rpt
 cts-top:             $(TOP)/cts.def
@@ -134,11 +137,46 @@ $(TOP)/floorplan.def: $(TOP_STAMPS)/floorplan.sha256
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
                    $(addprefix $(TOP_FLOW)/,ports.tcl scan_stitch.tcl report.tcl picture.tcl)
 
-$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(THREADS),$(TOP)/floorplan.def))
+$(eval $(call top_stamp,global_place,$(TOP_PLACE_INPUTS),$(THREADS),$(TOP)/floorplan.def))
+
+$(TOP)/global_place.def: $(TOP_STAMPS)/global_place.sha256
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) \
+	  $(call top_logged,$(TOP_LOGS)/global_place.log)
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_3_global_place.odb
+	ODB_FILE=$(TOP_RESULTS)/3_3_global_place.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,global_place_def) > /dev/null
+
+# Spare groups and the reset tree, each a stage of its own on the globally
+# placed design, as in the partition
+$(eval $(call top_stamp,spares,$(TOP_RESULTS)/3_3_global_place.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+  $(addprefix flow/botda_fiber/,stage.tcl spares.tcl),$(THREADS),$(TOP)/global_place.def))
+
+$(TOP)/spares.def: $(TOP_STAMPS)/spares.sha256
+	@mkdir -p $(TOP_REPORTS)
+	STAGE_INPUT=3_3_global_place.odb STAGE_OUTPUT=3_3_spares.odb STAGE_SCRIPT=flow/botda_fiber/spares.tcl \
+	  SPARE_REPORT=$(abspath $(TOP_REPORTS))/spares.txt \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),flow/botda_fiber/stage.tcl,spares) \
+	  $(call top_logged,$(TOP_LOGS)/spares.log)
+	ODB_FILE=$(TOP_RESULTS)/3_3_spares.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,spares_def) > /dev/null
+
+$(eval $(call top_stamp,reset_tree,$(TOP_RESULTS)/3_3_spares.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+  $(addprefix flow/botda_fiber/,stage.tcl reset_tree.tcl),$(THREADS),$(TOP)/spares.def))
+
+$(TOP)/reset_tree.def: $(TOP_STAMPS)/reset_tree.sha256
+	STAGE_INPUT=3_3_spares.odb STAGE_OUTPUT=3_3_reset_tree.odb STAGE_SCRIPT=flow/botda_fiber/reset_tree.tcl \
+	  RESET_TREE_REPORT=$(abspath $(TOP_REPORTS))/reset_tree.txt \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),flow/botda_fiber/stage.tcl,reset_tree) \
+	  $(call top_logged,$(TOP_LOGS)/reset_tree.log)
+	ODB_FILE=$(TOP_RESULTS)/3_3_reset_tree.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,reset_tree_def) > /dev/null
+
+$(eval $(call top_stamp,place,$(TOP_RESULTS)/3_3_reset_tree.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+  $(addprefix $(TOP_FLOW)/,report.tcl picture.tcl),$(THREADS),$(TOP)/reset_tree.def))
 
 $(TOP)/place.def: $(TOP_STAMPS)/place.sha256
-	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop \
-	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
+	cp $(TOP_RESULTS)/3_3_reset_tree.odb $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) \
 	  $(call top_logged,$(TOP_LOGS)/place.log)
 	$(call top_report,3_place,place,placement)
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ \
@@ -224,7 +262,8 @@ $(TOP)/global_route.def: $(TOP_STAMPS)/global_route.sha256
 # Detailed routing starts only from a global route that has every edge within
 # its physical tracks and misses setup by 0.1 ns at most.
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                   $(addprefix $(TOP_FLOW)/,pre_detail_route.tcl post_detail_route.tcl latency.tcl report.tcl)
+                   $(addprefix $(TOP_FLOW)/,pre_detail_route.tcl post_detail_route.tcl latency.tcl report.tcl) \
+                   flow/botda_fiber/antenna_repair.tcl
 
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(THREADS),$(TOP)/global_route.def))
 
