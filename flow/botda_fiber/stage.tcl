@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STAGE_INPUT) 2_floorplan.sdc
+load_design $::env(STAGE_INPUT) [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : "2_floorplan.sdc"}]
 
 source $::env(STAGE_SCRIPT)
 
