@@ -21,7 +21,7 @@ TOP_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: synth-top floorplan-top global-place-top spares-top reset-tree-top place-top htree-top cts-top global-route-top route-top gds-top views-top \
+.PHONY: synth-top floorplan-top global-place-top spares-top reset-tree-top place-top htree-top cts-top global-route-top route-top route-eco-top gds-top views-top \
         final-top partition-views-top clean-top FORCE
 
 synth-top:           $(TOP)/synth.v
@@ -34,6 +34,7 @@ htree-top:           $(TOP)/htree/arrival.rpt
 cts-top:             $(TOP)/cts.def
 global-route-top:    $(TOP)/global_route.def
 route-top:           $(TOP)/route.def
+route-eco-top:       $(TOP)/route_eco.def
 gds-top:             $(TOP)/final.gds
 final-top:           gds-top views-top $(TOP)/final.png
 partition-views-top: $(TOP_VIEWS)/botda_fiber.lef
@@ -275,8 +276,30 @@ $(TOP)/route.def: $(TOP_STAMPS)/route.sha256
 	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
 	  $(call top_logged,$(TOP_LOGS)/route.log)
 	$(call top_report,5_route,route,extracted)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_detailed.odb
 	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$@ \
 	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,route_def) > /dev/null
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# laypnr's post-route repair, on extracted parasitics, for the last limit and
+# setup misses of detailed routing; hold is left as routed. The final stage
+# copies its database to the name that the flow's fill step reads.
+ECO_ROUNDS   ?= 2
+ECO_MAX_SLEW ?= 0.9
+
+$(eval $(call top_stamp,route_eco,$(TOP_RESULTS)/5_route_detailed.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+  flow/botda_fiber/stage.tcl $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/report.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_MAX_SLEW),$(TOP)/route.def))
+
+$(TOP)/route_eco.def: $(TOP_STAMPS)/route_eco.sha256
+	STAGE_INPUT=5_route_detailed.odb STAGE_SDC=5_route.sdc STAGE_OUTPUT=5_route_eco.odb \
+	  STAGE_SCRIPT=$(TOP_FLOW)/route_eco.tcl ECO_ROUNDS=$(ECO_ROUNDS) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),flow/botda_fiber/stage.tcl,route_eco) \
+	  $(call top_logged,$(TOP_LOGS)/route_eco.log)
+	$(call top_report,5_route_eco,route_eco,extracted)
+	ODB_FILE=$(TOP_RESULTS)/5_route_eco.odb DEF_FILE=$@ \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,route_eco_def) > /dev/null
 
 # ------------------------------------------------------------------------------
 # Final database, merged GDS and timing in both modes
@@ -284,13 +307,14 @@ $(TOP)/route.def: $(TOP_STAMPS)/route.sha256
 # The GDS merge takes the partition's GDS and the SRAMs' with the cells. A
 # cell that no GDS draws is left empty by the merge, which the check fails.
 PARTITION_GDS_FILE = build/botda_fiber/final.gds
-TOP_FINAL_INPUTS   = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
+TOP_FINAL_INPUTS   = $(TOP_RESULTS)/5_route_eco.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
                      $(PARTITION_GDS_FILE) $(addprefix $(TOP_FLOW)/,latency.tcl report.tcl gds_cells.py) \
                      flow/botda_fiber/gds_dates.py
 
-$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(THREADS),$(TOP)/route.def))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(THREADS),$(TOP)/route_eco.def))
 
 $(TOP)/final.def: $(TOP_STAMPS)/final.sha256
+	cp $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report) \
 	  $(call top_logged,$(TOP_LOGS)/final.log)
 	$(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),do-gds) $(call top_logged,$(TOP_LOGS)/gds.log)
