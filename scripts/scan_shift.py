@@ -34,11 +34,13 @@ class Module:
         self.name = name
         self.ports = {}
         self.instances = []
+        self.tied = set()
 
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
 def read_netlist(path, modules):
@@ -54,20 +56,30 @@ def read_netlist(path, modules):
             width = abs(int(msb) - int(lsb)) + 1 if msb else 1
             for port in names.split(","):
                 module.ports[port.strip()] = (direction, width)
-        for cell, instance in INSTANCE.findall(body):
-            if cell not in KEYWORDS:
-                module.instances.append((cell, instance.strip()))
+        # Spare flops have their clock pins tied low and stand in no chain.
+        ties = set()
+        clocks = {}
+        for cell, instance, pins in INSTANCE.findall(body):
+            if cell in KEYWORDS:
+                continue
+            module.instances.append((cell, instance.strip()))
+            connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+            if cell.startswith("sg13g2_tie"):
+                ties.update(net for net in connections.values() if net)
+            elif "CLK" in connections:
+                clocks[instance.strip()] = connections["CLK"]
+        module.tied = {instance for instance, net in clocks.items() if net in ties}
         modules[name] = module
 
 
-def count_cells(modules, name, pattern, memo=None):
+def count_cells(modules, name, pattern, memo=None, tied=False):
     memo = {} if memo is None else memo
     if name not in memo:
         total = 0
-        for cell, _ in modules[name].instances:
+        for cell, instance in modules[name].instances:
             if cell in modules:
-                total += count_cells(modules, cell, pattern, memo)
-            elif fnmatch.fnmatchcase(cell, pattern):
+                total += count_cells(modules, cell, pattern, memo, tied)
+            elif fnmatch.fnmatchcase(cell, pattern) and (instance in modules[name].tied) == tied:
                 total += 1
         memo[name] = total
     return memo[name]
@@ -242,7 +254,9 @@ def main():
         flops = count_cells(modules, args.top, args.flop_cells)
         if flops == 0:
             raise CheckError(f"{args.top} holds no {args.flop_cells} cell")
-        say(f"netlist {' '.join(args.netlist)}: {flops} scan flops, {args.chains} chains")
+        spares = count_cells(modules, args.top, args.flop_cells, tied=True)
+        say(f"netlist {' '.join(args.netlist)}: {flops} scan flops, {args.chains} chains, "
+            f"{spares} more with their clock tied low")
 
         # Bench
         work = pathlib.Path(args.work)
