@@ -432,23 +432,36 @@ antenna-top: final-top
 	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds build/botda/final.gds \
 	  --top botda --out build/botda/antenna
 
-# Metal density of each level's GDS against the kit's rules. Fill is left to
-# the chip, so a layer under a minimum is reported and only one over a
-# maximum fails.
+# Metal density of each level's GDS, from the kit's density deck. Fill is
+# left to the chip, so the minimum-density rules are listed and any other
+# rule that fires fails.
 DENSITY      = build/density
 DENSITY_CPUS ?= 13-14
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 
 .PHONY: density
 
 density: $(DENSITY)/botda.txt $(DENSITY)/botda_fiber.txt
 
-$(DENSITY)/botda.txt: $(TOP)/final.gds scripts/metal_density.py
-	@mkdir -p $(@D)
-	taskset -c $(DENSITY_CPUS) python3 scripts/metal_density.py $< --top botda --report $@ --threads 2
+$(DENSITY)/botda.txt: $(TOP)/final.gds
+$(DENSITY)/botda_fiber.txt: $(FIBER)/final.gds
 
-$(DENSITY)/botda_fiber.txt: $(FIBER)/final.gds scripts/metal_density.py
+# The deck runs on a copy of the GDS, so that a layout rebuilt meanwhile
+# cannot change under it. Its paths are absolute because KLayout takes a
+# relative report path from the layout's folder. KLayout exits 0 even when
+# the report cannot be saved, so the script checks the report itself. The
+# text is written beside its target and moved only on a pass, so that a
+# failure is run again.
+$(DENSITY)/%.txt: scripts/density.py $(DENSITY_DECK)
 	@mkdir -p $(@D)
-	taskset -c $(DENSITY_CPUS) python3 scripts/metal_density.py $< --top botda_fiber --report $@ --threads 2
+	rm -f $@ $(DENSITY)/$*.lyrdb $(DENSITY)/$*.log
+	cp $(filter %.gds,$^) $(DENSITY)/$*.gds
+	taskset -c $(DENSITY_CPUS) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(DENSITY)/$*.gds) \
+	  -rd topcell=$* -rd report=$(abspath $(DENSITY)/$*.lyrdb) -rd log=$(abspath $(DENSITY)/$*.log) \
+	  -rd threads=2 -rd run_mode=deep -rd precheck_drc=false -rd density_sanity=false > /dev/null
+	taskset -c $(DENSITY_CPUS) python3 scripts/density.py $(DENSITY)/$*.gds --top $* \
+	  --report $(DENSITY)/$*.lyrdb --out $@.new
+	mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # Hand-off
