@@ -493,9 +493,16 @@ $(SIGNOFF_REPORTS) &:
 # Pictures
 # ------------------------------------------------------------------------------
 # The README's picture of the strip, drawn from the merged GDS with every
-# level of the hierarchy, and committed
+# level of the hierarchy, and each level's spare groups and reset tree drawn
+# from its DEF, all committed
 .PHONY: pictures
 
-pictures: $(TOP)/final.gds scripts/gds_picture.py
+pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_picture.py scripts/def_picture.py
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/final.gds \
 	  -rd png=doc/images/botda_strip.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/def_picture.py -rd def=$(FIBER)/final.def \
+	  -rd png=doc/images/botda_fiber_spares.png -rd width=900 \
+	  -rd lefs="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEW)/lef/$(SRAM_NAME).lef"
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/def_picture.py -rd def=$(TOP)/final.def \
+	  -rd png=doc/images/botda_spares.png -rd width=1400 \
+	  -rd lefs="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEW)/lef/$(TOP_SRAM).lef $(FIBER)/botda_fiber.lef"
