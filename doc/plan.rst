@@ -355,7 +355,7 @@ Cell                 Count Use
 ==================== ===== ================================================
 
 A group is 19 cells and 243.1 um2, laid in two neighbouring rows about
-34 um long. Every input is tied low, so the flop takes no clock and the flop
+33 um long. Every input is tied low, so the flop takes no clock and the flop
 and latch are held in reset, and every output is open. Each cell's name
 starts with ``spare_``, then the region and group number.
 
@@ -388,8 +388,24 @@ wires run, between the partitions and the spine. The south edge of the top
 holds only three rows under each partition's ADC and scan pins, 66 um long
 and about half filled with port and hold buffers, which leave no room for a
 group. The groups are placed fixed and are kept out of resizing, buffering
-and repair. The regions and groups are given in the README and in the
-integration notes.
+and repair, and in the north band they keep out of the three rows that the
+H-tree's buffers take. The following table gives the regions of the
+release 1.1 layouts (run r12). The north band's stretch is found anew in
+each run from where global placement put the top's cells.
+
+=========== =========================== ============= ====== ==========
+Level       Region                      Size (um)     Groups Farthest
+                                                             point (um)
+=========== =========================== ============= ====== ==========
+botda_fiber Logic band                  1,450 x 401   8 x 2  191
+botda       Spine between its SRAMs     850 x 818     4 x 5  188
+botda       North band, x 2,240 to      2,200 x 60    7 x 1  187
+            4,440
+=========== =========================== ============= ====== ==========
+
+The spares take 3,890 um2 in the partition and 6,565 um2 in the top,
+1.09% and 1.27% of each level's standard-cell area. The partition's
+utilization is 52.2% with them and 51.6% without.
 
 11 Reset distribution
 =====================
@@ -398,13 +414,17 @@ Each level's synchronized reset leaves its bypass mux and reaches every
 register's asynchronous reset. Liberty limits each buffer to eight loads,
 so a tree of 8-way clusters needs ``ceil(log8 N)`` levels for ``N`` loads:
 four for the partition's 2,631 reset pins and five for the spine's 4,110.
+
 The reset-tree stage takes out the buffers that global placement put on the
-net, splits the loads in halves across the longer side of their box until
-each part fits one buffer, and places each buffer at the centre of its
-loads, level by level up to one root buffer, which the mux drives. Each buffer takes
-the smallest size that drives its estimated load (5 fF a pin and the wire
-to each load) with an edge of 0.4 ns or less at the slow corner. The tree
-is kept out of repair, as the spares are.
+net and splits the loads in halves across the longer side of their box
+until each part fits one buffer. Each cut takes whole clusters, and moves
+to the widest gap within a quarter of the loads from the middle, so that no
+cluster straddles an SRAM. Each buffer stands at the centre of its loads,
+level by level, up to one root buffer, which stands beside the mux so that
+the mux drives no long wire. Each buffer takes the smallest size that
+drives its estimated load (5 fF a pin, and the wire to each load taken half
+as long again) with an edge of 0.4 ns or less at the slow corner. Repair
+may size the buffers later, but adds no buffer to the tree's nets.
 
 12 Antenna margin
 =================
@@ -414,4 +434,5 @@ a diode or a metal jumper only to a net that is over the limit, and only
 until it is under, so a net can end just below the limit. The layout
 repairs instead every net over 85% of the cumulative-area limit, and
 routes again after each round, so that no net ends above a ratio of 170
-against 200.
+against 200 by the router's count. At the top this runs while the H-tree's
+nets are still special, so that the reroute leaves the trunk as drawn.
