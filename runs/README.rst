@@ -20,6 +20,10 @@ r07    botda        sign-off       +1.155    0      +0.128   3,158    0    506,5
 r08    both         checks         n/a       n/a    n/a      n/a      0    n/a       Extra DRC rules, strict antennas
 r09    both         release        +1.155    0      +0.128   3,158    0    506,522   Release 1.0, clean checkout
 r10    both         checks         n/a       n/a    n/a      n/a      n/a  n/a       Routed netlists proved equal
+r11    botda_fiber  sign-off       +1.116    0      +0.087   3        0    357,981   Spares, reset tree, antennas
+r11    botda        sign-off       +1.042    0      +0.087   3,697    0    516,563   Spares, reset tree, ECO
+r12    both         release        +1.042    0      +0.087   3,697    0    516,563   Release 1.1, clean checkout
+r13    both         record         +1.042    0      +0.087   3,697    0    516,563   Moved figures recorded
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures

@@ -1,29 +1,29 @@
 name,figure,value
 botda,bench_fit_cycles_per_bin,8
-botda,cell_area_um2,506522
+botda,cell_area_um2,516563
 botda,core_area_um2,8.65013e+06
 botda,die_area_um2,9.3229e+06
 botda,excepted_endpoints,8246
 botda,exceptions,6
-botda,hold_slack_ns,0.128052
+botda,hold_slack_ns,0.086718
 botda,max_delays_ns,9.5238
 botda,period_ns,9.5238
-botda,power_mw,133.053
-botda,setup_slack_ns,1.15498
-botda,synth_cells,23719
+botda,power_mw,134.971
+botda,setup_slack_ns,1.04161
+botda,synth_cells,23703
 botda,timed_endpoints,25421
-botda,wire_length_um,1.5427e+06
+botda,wire_length_um,1.57048e+06
 botda_fiber,bench_updates_per_cycle,1
-botda_fiber,cell_area_um2,353461
+botda_fiber,cell_area_um2,357981
 botda_fiber,core_area_um2,581018
 botda_fiber,die_area_um2,1.74305e+06
 botda_fiber,excepted_endpoints,5276
 botda_fiber,exceptions,6
-botda_fiber,hold_slack_ns,0.084026
+botda_fiber,hold_slack_ns,0.087125
 botda_fiber,max_delays_ns,9.5238
 botda_fiber,period_ns,9.5238
-botda_fiber,power_mw,25.7992
-botda_fiber,setup_slack_ns,0.974728
+botda_fiber,power_mw,26.2401
+botda_fiber,setup_slack_ns,1.11648
 botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
-botda_fiber,wire_length_um,939791
+botda_fiber,wire_length_um,950605
