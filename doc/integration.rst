@@ -13,7 +13,7 @@ SRAMs, and has one clock, ``clk`` at 105 MHz (9.5238 ns), and one active-low
 asynchronous reset, ``rst_n``. The behaviour of its ports is given in the
 interface specification.
 
-Every figure in these notes comes from release 1.0 (run r09), unless a
+Every figure in these notes comes from release 1.1 (run r12), unless a
 section names another run.
 
 2 Hand-off folder
@@ -53,7 +53,7 @@ in the file's header with the mean clock arrival of all registers at each
 corner. ``make handoff`` reads each SDC back with the folder's netlist and
 SPEF, one corner a session, and holds the worst setup and hold slack to
 sign-off's for the same mode and corner within 1% of the period.
-In release 1.0 the largest difference of the 24 pairs was 23 ps (partition,
+In release 1.1 the largest difference of the 24 pairs was 63 ps (partition,
 functional mode, typical setup), against 95 ps allowed. The comparison also
 runs once with a stream output delay moved by 4 ns, which must fail it.
 
@@ -125,9 +125,9 @@ five tap arrivals.
 Corner   Mean arrival (ns)  Insertion, latest Skew (ns)  Tap spread (ps)
                                 (ns)
 ======== ================== ================= ========== ==================
-slow     1.907              2.191             0.350      2
-typical  1.232              1.328             0.200      1
-fast     0.850              0.858             0.129      1
+slow     1.983              2.204             0.476      2
+typical  1.292              1.375             0.314      1
+fast     0.895              0.904             0.221      1
 ======== ================== ================= ========== ==================
 
 The limits are 5.1 ns of insertion delay, 0.6 ns of skew and 100 ps of tap
@@ -149,26 +149,26 @@ each level at the workload's activity, with the partition as its own block.
 =============== ================== ==================
 Level           Static drop        Share of 1.5%
 =============== ================== ==================
-``botda``       0.28% (3.38 mV)    19%
-``botda_fiber`` 0.02% (0.23 mV)    1%
+``botda``       0.29% (3.4 mV)     19%
+``botda_fiber`` 0.02% (0.2 mV)     1%
 =============== ================== ==================
 
 The top's figure is measured from its ring to the pins of its cells,
 SRAMs and partitions, and the partition's from its own supply pins, so the
-two add up for a cell inside a partition (0.30%). The following table gives
+two add up for a cell inside a partition (0.31%). The following table gives
 the power of the block at the workload, at the typical corner, from
 sign-off's run of the top with the workload's activity. Each partition
-counts with the 25.8 mW of its own run, and leakage, 7 uW in all, is
+counts with the 26.24 mW of its own run, and leakage, 7 uW in all, is
 included in the groups.
 
 ======================= ===========
 Group                   Power (mW)
 ======================= ===========
-Partitions and SRAMs    103.61
-Sequential              16.76
-Clock                   8.27
-Combinational           4.42
-Total                   133.05
+Partitions and SRAMs    105.37
+Sequential              16.74
+Clock                   8.42
+Combinational           4.44
+Total                   134.97
 ======================= ===========
 
 6 Test
@@ -193,31 +193,102 @@ Chains      Place           Flops each
 =========== =============== ==================
 
 The project's shift simulation passes a pattern through all 20 chains of
-the routed netlists (14,644 scan flops).
+the routed netlists (14,644 scan flops). The 91 scan flops of the spare
+groups (16 in each partition copy and 27 in the top) stand in no chain, and
+their clock and scan inputs are tied low.
 
-7 Metal density
-===============
+7 Reset
+=======
 
-Metal fill is left to the chip. The following table gives the drawn density
-of each metal of the top's merged GDS against the kit's density rules: the
-global minimum and maximum, and the lowest and highest density of the 800 um
-windows, at a 400 um step, that the kit's rules set for Metal1 to Metal5.
+Each level releases ``rst_n`` through its own two-register synchronizer,
+whose output reaches every register's asynchronous reset through an 8-way
+buffer tree built from the clusters of its loads. The following table gives
+each level's reset in functional mode, from ``make reset-report``: the
+latest arrival at a reset pin from the clock port, counted at the
+synchronizer's clock, and the worst recovery and removal slack.
 
-=========== ========== ======== ======== ============ ============= ========
-Layer       Density    Min      Max      Lowest       Highest       Needs
-                                         window       window
-=========== ========== ======== ======== ============ ============= ========
-Metal1      28.28%     35%      60%      26.78%       31.13%        fill
-Metal2      23.07%     35%      60%      15.18%       22.57%        fill
-Metal3      26.45%     35%      60%      17.64%       25.75%        fill
-Metal4      25.89%     35%      60%      17.39%       24.74%        fill
-Metal5      12.73%     35%      60%      8.73%        13.76%        fill
-TopMetal1   23.26%     25%      70%      n/a          n/a           fill
-TopMetal2   32.39%     25%      70%      n/a          n/a           none
-=========== ========== ======== ======== ============ ============= ========
+=============== ====== ====== ================ ============== ==============
+Level           Pins   Depth  Latest arrival,  Recovery,      Removal,
+                              slow / fast (ns) slow / fast    slow / fast
+=============== ====== ====== ================ ============== ==============
+``botda``       4,110  6      4.785 / 1.917    6.039 / 7.980  1.408 / 0.514
+``botda_fiber`` 2,631  10     4.553 / 1.787    6.085 / 8.024  1.971 / 0.751
+=============== ====== ====== ================ ============== ==============
 
-No layer is over a maximum. Every metal but TopMetal2 lies under its
-minimum, and the windows' own minimum is 25%, so the chip's fill must reach
-into the block. Metal5 needs the most, and its emptiest window lies over
-the spine (x 3,200 to 4,000 um). The partition's own report is in the
-hand-off folder.
+Depth counts the cells from the synchronizer to the latest reset pin: the
+bypass mux and the tree's five levels in the top, and in the partition five
+buffers between the synchronizer and the mux, the mux and the tree's four
+levels. The partition's figures are those of a copy timed in the top.
+
+8 Spare cells
+=============
+
+Both levels hold groups of spare cells for fixes made in metal alone. Every
+spare's name starts with ``spare_``, then its region (``band``, ``spine`` or
+``north``) and group number, and then its place in the group and its cell,
+as in ``spare_spine07_0_sdfrbpq_1``. Each group holds two ``sg13g2_inv_1``,
+an ``sg13g2_inv_4``, an ``sg13g2_buf_1``, an ``sg13g2_buf_4``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an
+``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_sdfrbpq_1``, an
+``sg13g2_dllrq_1``, an ``sg13g2_tiehi`` and four ``sg13g2_tielo``. Every
+input is tied low by the group's own ``sg13g2_tielo`` cells (nets
+``spare_GROUP_lowN``), so the flop takes no clock and the flop and latch
+hold their reset, and every output is open. A fix must disconnect a spare's
+inputs from the tie net before it wires them. The spares are fixed in
+place and marked dont_touch in the databases. The following table gives the
+groups.
+
+=============== =========== ====== ============ ==========================
+Level           Region      Groups Area (um2)   Share of the cell area
+=============== =========== ====== ============ ==========================
+``botda_fiber`` Logic band  16     3,890        1.09%
+``botda``       Spine       20     4,863        0.94%
+``botda``       North band  7      1,702        0.33%
+=============== =========== ====== ============ ==========================
+
+No point of the partition's logic band, of the spine between its SRAMs or
+of the north band between x 2,240 and 4,440 um lies farther than 200 um
+(along x plus y) from a group. That reach keeps the detour of a fix with an
+X1 spare to about 0.3 ns at the slow corner.
+
+9 Antennas
+==========
+
+Antennas are repaired after detailed routing to 85% of the kit's
+cumulative-area limit. The kit's antenna deck, run with only diodes over
+0.16 um2 counted, finds no marker in either level's GDS, and its highest
+cumulative metal ratio is 169.0 against 200 at both levels (run r11, on the
+same GDS as release 1.1). Nets that the chip adds to the block's pins are
+the chip's to judge.
+
+10 Metal density
+================
+
+Metal fill is left to the chip. The kit's density deck ran as shipped on the
+top's merged GDS (``make density``, 27.5 minutes), and the project's script
+measured the drawn density of each metal and of its 800 um windows at a 400
+um step, as the deck lays them. The following table gives the figures
+against the deck's global limits and the rules of the deck that fired.
+
+=========== ========== ======== ======== ============ ============= ==============
+Layer       Density    Min      Max      Lowest       Highest       Deck's rules
+                                         window       window        that fired
+=========== ========== ======== ======== ============ ============= ==============
+Metal1      28.37%     35%      60%      26.84%       31.74%        M1.j
+Metal2      23.07%     35%      60%      15.00%       22.57%        M2.j, M2Fil.h
+Metal3      26.52%     35%      60%      17.81%       25.72%        M3.j, M3Fil.h
+Metal4      25.91%     35%      60%      17.00%       24.82%        M4.j, M4Fil.h
+Metal5      12.81%     35%      60%      8.77%        13.81%        M5.j, M5Fil.h
+TopMetal1   23.26%     25%      70%      17.26%       27.30%        TM1.c
+TopMetal2   32.39%     25%      70%      30.07%       34.18%        none
+=========== ========== ======== ======== ============ ============= ==============
+
+Only minimum rules fired: the global minimum of each metal but TopMetal2
+(``Mn.j``, ``TM1.c``), the minimum of 25% in 800 um windows on Metal2 to
+Metal5 (``MnFil.h``, in 51, 19, 51 and 51 windows), and the global minimum
+of Activ, at 32.38% against 35% (``AFil.g``). No maximum, window maximum or
+slit rule fired, so the chip's fill must reach into the block but has room
+there. Metal5 needs the most. The deck counts Metal1 a little higher than the
+script (28.41% against 28.37%), because it adds the area of shapes that
+overlap across cell instances twice. The partition's own report, in which
+only minimum rules fired as well, is in the hand-off folder.

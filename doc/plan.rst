@@ -405,7 +405,8 @@ botda       North band, x 2,240 to      2,200 x 60    7 x 1  187
 
 The spares take 3,890 um2 in the partition and 6,565 um2 in the top,
 1.09% and 1.27% of each level's standard-cell area. The partition's
-utilization is 52.2% with them and 51.6% without.
+utilization is 52.2% with them and 51.6% without, and the top's spine, with
+the north band above it, is filled to 62.4% with them and 61.7% without.
 
 11 Reset distribution
 =====================
