@@ -279,13 +279,42 @@ reading it. When the last sum has been read, the next window opens.
 4.6 Configuration writes
 ------------------------
 
-A write to ``COEF`` or ``SCALE`` takes effect at once. If it arrives while a
-window is open, the window's flag ``config_written`` is set, because sums of
-that window may mix two settings. The flag is set even when the value does
+A write to ``COEF``, ``SCALE`` or, from release 1.2, ``FORMAT`` takes effect
+at once. If it arrives while a window is open, the window's flag
+``config_written`` is set, because sums of that window may mix two
+settings. The flag is set even when the value does
 not change. A write to ``BINS`` or ``SHOTS`` takes effect when the next
 window opens. A write to ``CONTROL`` with bit 0 set is an end-of-window
 command. It sets ``early_end`` when it arrives while the window is open and
 its end is not already pending, and it is ignored at any other time.
+
+4.7 Sample format (from release 1.2)
+------------------------------------
+
+Bit 0 of ``FORMAT`` selects the format of the partition's ADC samples: 0 is
+two's complement, the format of release 1.1 and the reset value, and 1 is
+offset binary. With the bit at 1, bit 11 of every sample is inverted before
+it is multiplied, so that the channelizer, the power and the sums see
+exactly the two's complement value of the same signal.
+
+The bit acts where ``COEF`` acts: at the channelizer's four tap reads of its
+delay line (``x(8(m - i) + q)`` in section 4.2), not at the ``adc_sample``
+pins or at the delay line's input. Every product formed from the first edge
+after the write uses the new format, including the products of frames 0 to
+2 of a shot, whose older samples arrived before the trigger event. A shot
+therefore never mixes two formats, however shortly before its window opens
+the write was made, and such a write outside an open window does not set
+``config_written``. A write while a window is open sets it (section 4.6).
+With the bit at 1, the delay line's entries that the reset cleared read as
+-2048. Samples replace them within 26 cycles of the reset's release, long
+before the clear of section 4.5 ends, so no shot sees them.
+
+``FORMAT`` has an address of its own, because the registers are write-only
+and a write to ``SCALE`` with bits 15 to 5 at 0 would otherwise rewrite it.
+A write to ``SCALE`` leaves ``FORMAT`` unchanged and a write to ``FORMAT``
+leaves ``SCALE`` unchanged. The reset clears the bit. Each partition holds
+its own ``FORMAT``, written through its own configuration packets (section
+6.1), so the four fibers may use different formats.
 
 5 Chain
 =======
@@ -603,6 +632,9 @@ Address   Name          Reset   Function
 0x01      SHOTS         4095    Shots per window minus one, bits 11:0
 0x02      SCALE         0       Power scale, bits 4:0
 0x03      CONTROL       0       Bit 0: end the window (not stored)
+0x04      FORMAT        0       Bit 0: ADC samples in offset binary (1) or
+                                two's complement (0), from release 1.2
+                                (section 4.7)
 0x40+n    COEF(n)       0       Prototype coefficient ``h(n)``, signed,
                                 ``n`` = 0 to ``8 TAPS - 1``
 ========= ============= ======= ============================================
