@@ -301,6 +301,7 @@ include tools/checks.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 include tools/equivalence.mk
+include eco/eco.mk
 
 CI       = build/ci
 CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan
