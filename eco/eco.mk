@@ -70,10 +70,13 @@ ECO_VIA_MARGIN     = 600
 ECO_ROUTE_SEED    = 0
 
 # $(call eco_flow,TARGETS): the stock flow's targets in the fix's own folder
+# The chain record of release 1.1, which the checks below name otherwise
+ECO_CHAINS_START = $(FIBER)/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
+
 eco_flow   = $(call layout_flow,$(FIBER_CONFIG),WORK_HOME=$(ECO_FIBER)/layout $(1))
 eco_script = $(call eco_flow,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2))
 
-ECO_EDIT_INPUTS = $(FIBER_RESULTS)/6_final.odb $(FIBER_RESULTS)/6_final.sdc $(FIBER)/final.def $(FIBER_CHAIN_RECORD) \
+ECO_EDIT_INPUTS = $(FIBER_RESULTS)/6_final.odb $(FIBER_RESULTS)/6_final.sdc $(FIBER)/final.def $(ECO_CHAINS_START) \
                   $(FIBER_CONFIG) tools/tools.mk scripts/eco_routes.py \
                   $(addprefix $(FIBER_FLOW)/,stage.tcl eco_format.tcl)
 
@@ -98,7 +101,7 @@ $(ECO_FIBER)/eco_pruned.def: $(STAMPS)/eco_edit.sha256
 	  STAGE_SCRIPT=$(FIBER_FLOW)/eco_format.tcl ECO_TAPS=4 \
 	  ECO_HELD_NETS=$(abspath $(ECO_FIBER))/held_nets.txt ECO_NETS=$(abspath $(ECO_FIBER))/eco_nets.txt \
 	  ECO_REPORT=$(abspath $(ECO_FIBER_REPORTS))/eco_edit.txt \
-	  ECO_CHAINS_IN=$(abspath $(FIBER_CHAIN_RECORD)) ECO_CHAINS_OUT=$(abspath $(ECO_FIBER))/scan_chains.txt \
+	  ECO_CHAINS_IN=$(abspath $(ECO_CHAINS_START)) ECO_CHAINS_OUT=$(abspath $(ECO_FIBER))/scan_chains.txt \
 	  $(FIBER_PIN) $(call eco_script,$(FIBER_FLOW)/stage.tcl,eco_edit) $(call logged,$(ECO_FIBER_LOGS)/eco_edit.log)
 	ODB_FILE=$(ECO_FIBER_RESULTS)/6_0_eco_edit.odb DEF_FILE=$(ECO_FIBER)/eco_edit.def \
 	  $(FIBER_PIN) $(call eco_script,$(FLOW_HOME)/scripts/write_def.tcl,eco_edit_def) > /dev/null
@@ -222,6 +225,47 @@ $(ECO_TOP)/final.def: $(STAMPS)/eco_top.sha256
 	cp $(TOP)/final.def $@
 
 $(ECO_TOP)/final.gds $(ECO_TOP)/final.v: $(ECO_TOP)/final.def
+
+# ------------------------------------------------------------------------------
+# Checks of the fixed layouts
+# ------------------------------------------------------------------------------
+# The project's scan shift, four-state and flat timing checks, run on the
+# fixed partition in all four places and the top as release 1.1 drew it.
+ECO_CHECKS = $(ECO)/checks
+ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) FIBER_FINAL_DEF=$(ECO_FIBER)/final.def TOP_FINAL_DEF=$(ECO_TOP)/final.def \
+                 FIBER_VIEW_LEF=$(ECO_FIBER)/botda_fiber.lef FIBER_CHAIN_RECORD=$(ECO_FIBER)/scan_chains.txt \
+                 FIBER_SPEF_slow=$(ECO_FIBER_REPORTS)/final_func_slow.spef \
+                 FIBER_SPEF_fast=$(ECO_FIBER_REPORTS)/final_func_fast.spef \
+                 FIBER_SPEF_typ=$(ECO_FIBER_REPORTS)/final_func.spef
+ECO_FIBER_NETLIST = $(ECO_CHECKS)/netlists/botda_fiber_final.v
+
+# The leaves that the new register joined, before and after, from the edit's
+# report
+ECO_LEAVES = $(ECO_CHECKS)/leaves
+eco_nets_before = $$(sed -n 's/^.* leaf before: \([^ ]*\) .*/\1/p; s/^fanout: \([^ ]*\) had .*/\1/p' \
+                  $(ECO_FIBER_REPORTS)/eco_edit.txt)
+eco_nets_added  = $$(sed -n 's/^fanout: .* moved to \([^ ]*\)$$/\1/p; s/^.* leaf after: .* and \([^ ]*\) (.*/\1/p' \
+                  $(ECO_FIBER_REPORTS)/eco_edit.txt)
+eco_leaves = FLAT_TOP=botda_fiber FLAT_NETLISTS=$(1) FLAT_SPEF=$(2) FLAT_SDC=constraints/botda_fiber.sdc \
+             SIGNOFF_MODE=$(6) FLAT_CORNER=$(3) FLAT_LIBERTY="$(LIBS_$(3))" FLAT_REPORT=$(4) LEAF_NETS="$(5)" \
+             $(CHECKS_PIN) $(TIMER) scripts/eco_leaves.tcl > $(4:.txt=.log) 2>&1
+
+.PHONY: eco-checks eco-leaves
+
+eco-checks: eco-views-fiber eco-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) \
+	  check-scan check-scan-top check-flat-timing
+	$(CHECKS_PIN) python3 tests/xcheck/xcheck.py --design designs/botda_fiber_eco.json \
+	  --bench tests/xcheck/botda_fiber_xcheck_tb.sv --netlist $(ECO_FIBER_NETLIST) --work $(ECO_CHECKS)/xcheck_gates
+
+eco-leaves: eco-views-fiber
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) $(ECO_FIBER_NETLIST) $(FIBER_NETLIST)
+	@mkdir -p $(ECO_LEAVES)
+	@status=0; before="$(eco_nets_before)"; added="$(eco_nets_added)"; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call eco_leaves,$(FIBER_NETLIST),$(FIBER_SPEF_$(corner)),$(corner),$(ECO_LEAVES)/before_$(mode)_$(corner).txt,$$before,$(mode)) || status=1; \
+	  $(call eco_leaves,$(ECO_FIBER_NETLIST),$(ECO_FIBER_REPORTS)/final_func_$(corner).spef,$(corner),$(ECO_LEAVES)/after_$(mode)_$(corner).txt,$$before $$added,$(mode)) || status=1;)) \
+	tail -n 1 $(ECO_LEAVES)/*.txt; exit $$status
 
 endif
 
