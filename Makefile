@@ -301,10 +301,10 @@ include tools/checks.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 include tools/equivalence.mk
-include eco/eco.mk
 
 CI       = build/ci
-CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan
+CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan \
+           eco-bench eco-mutants eco-signoff-fiber eco-signoff-top
 
 # Mutant draws need more cores than the rest of the steps.
 CI_SIGNOFF_CORES ?= 8
@@ -507,3 +507,10 @@ pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_pictu
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/def_picture.py -rd def=$(TOP)/final.def \
 	  -rd png=doc/images/botda_spares.png -rd width=1400 \
 	  -rd lefs="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEW)/lef/$(TOP_SRAM).lef $(FIBER)/botda_fiber.lef"
+
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+# The metal fix of the sample format, its checks and its hand-off. It reads
+# settings of every section above, so it is included last.
+include eco/eco.mk

@@ -201,17 +201,17 @@ eco_top_report = REPORT_STAGE=6_final REPORT_NAME=$(1) REPORT_PARASITICS=extract
 eco-top: $(ECO_TOP)/final.def
 eco:     eco-views-fiber eco-top
 
-ECO_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP)/final.def $(TOP)/final.v \
+ECO_TOP_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP)/final.def $(TOP)/final.v $(TOP)/botda.lef \
                  $(ECO_FIBER)/final.gds $(ECO_FIBER)/botda_fiber.lef \
                  $(addprefix $(ECO_FIBER)/botda_fiber_,slow.lib typ.lib fast.lib) \
                  $(TOP_CONFIG) tools/tools.mk tools/botda.mk $(addprefix $(TOP_FLOW)/,report.tcl gds_cells.py) \
-                 flow/botda_fiber/gds_dates.py
+                 flow/botda_fiber/gds_dates.py flow/botda_fiber/views.tcl scripts/lef_compare.py
 
 $(eval $(call stamp,eco_top,$(ECO_TOP_INPUTS),$(THREADS),$(TOP)/final.def $(ECO_FIBER)/botda_fiber.lef))
 
 $(ECO_TOP)/final.def: $(STAMPS)/eco_top.sha256
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS) $(ECO_TOP)/layout/logs/ihp-sg13g2/botda/base
-	cp $(addprefix $(TOP_RESULTS)/6_final.,odb sdc def) $(ECO_TOP_RESULTS)/
+	cp $(addprefix $(TOP_RESULTS)/6_final.,odb sdc def spef) $(ECO_TOP_RESULTS)/
 	$(TOP_PIN) $(call eco_top_flow,do-gds) $(call logged,$(ECO_TOP_LOGS)/gds.log)
 	$(TOP_PIN) klayout -b -r $(TOP_FLOW)/gds_cells.py -rd gds=$(ECO_TOP_RESULTS)/6_final.gds \
 	  -rd top=botda -rd report=$(abspath $(ECO_TOP_REPORTS))/final_gds_cells.txt \
@@ -220,11 +220,105 @@ $(ECO_TOP)/final.def: $(STAMPS)/eco_top.sha256
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode $(call eco_top_report,final_$$mode); \
 	done
+	@mkdir -p $(ECO_TOP)/views
+	grep -v set_driving_cell $(TOP_SDC) > $(ECO_TOP)/views/botda_views.sdc
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(ECO_TOP)/views) VIEW_CONSTRAINTS=$(ECO_TOP)/views/botda_views.sdc \
+	    $(TOP_PIN) $(call eco_top_flow,run RUN_SCRIPT=flow/botda_fiber/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) $(call logged,$(ECO_TOP_LOGS)/views_$$corner.log); \
+	done
+	cp $(addprefix $(ECO_TOP)/views/botda_,slow.lib typ.lib fast.lib) $(ECO_TOP)
+	python3 scripts/lef_compare.py $(TOP)/botda.lef $(ECO_TOP)/views/botda.lef > $(ECO_TOP_REPORTS)/lef_compare.txt
+	cp $(TOP)/botda.lef $(ECO_TOP)/botda.lef
 	cp $(TOP)/final.v $(ECO_TOP)/final.v
 	python3 flow/botda_fiber/gds_dates.py $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final.gds
 	cp $(TOP)/final.def $@
 
-$(ECO_TOP)/final.gds $(ECO_TOP)/final.v: $(ECO_TOP)/final.def
+$(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/botda.lef: $(ECO_TOP)/final.def
+
+# ------------------------------------------------------------------------------
+# Antennas and the extra DRC rules
+# ------------------------------------------------------------------------------
+# The strict antenna deck on both fixed GDS files, and the top's DRC with the
+# kit's extra rules on the reassembled GDS, in a run of its own.
+ECO_DRC_EXTRA = build/signoff/botda_eco_drc_extra
+
+.PHONY: eco-antenna eco-antenna-fiber eco-antenna-top eco-drc-extra-top
+
+eco-antenna: eco-antenna-fiber eco-antenna-top
+
+eco-antenna-fiber: eco-final-fiber
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(ECO_FIBER)/final.gds \
+	  --top botda_fiber --out $(ECO_FIBER)/antenna
+
+eco-antenna-top: eco-top
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(ECO_TOP)/final.gds \
+	  --top botda --out $(ECO_TOP)/antenna
+
+eco-drc-extra-top: eco-top
+	@mkdir -p $(ECO)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/botda_eco.toml > $(ECO)/drc_extra/botda_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO)/drc_extra/botda_eco.toml
+	signoff run $(ECO)/drc_extra/botda_eco.toml --only drc --out $(ECO_DRC_EXTRA) -j $(DRC_EXTRA_CORES)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# The fixed partition with its used spares in dark red, the other spares in
+# pale red and the rerouted nets' wires in blue, committed with the README.
+.PHONY: eco-pictures
+
+eco-pictures: eco-final-fiber scripts/eco_picture.py
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FIBER)/final.def \
+	  -rd nets=$(ECO_FIBER_REPORTS)/eco_layers.txt -rd used=$(ECO_FIBER_REPORTS)/eco_edit.txt \
+	  -rd png=doc/images/botda_fiber_eco.png -rd width=900 \
+	  -rd lefs="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEW)/lef/$(SRAM_NAME).lef"
+
+# ------------------------------------------------------------------------------
+# Density and hand-off
+# ------------------------------------------------------------------------------
+# The kit's density deck on the fixed GDS of both levels, as for release 1.1,
+# and the hand-off folder of release 1.2 from the fix's sign-off runs.
+ECO_DENSITY = $(ECO)/density
+ECO_HANDOFF = $(ECO)/handoff
+ECO_SIGNOFF_REPORTS = build/signoff/botda_fiber_eco/report.json build/signoff/botda_eco/report.json
+
+.PHONY: eco-density eco-handoff
+
+eco-density: $(ECO_DENSITY)/botda.txt $(ECO_DENSITY)/botda_fiber.txt
+
+$(ECO_DENSITY)/botda.txt: $(ECO_TOP)/final.gds scripts/density.py $(DENSITY_DECK)
+$(ECO_DENSITY)/botda_fiber.txt: $(ECO_FIBER)/final.gds scripts/density.py $(DENSITY_DECK)
+
+$(ECO_DENSITY)/%.txt:
+	@mkdir -p $(@D)
+	rm -f $@ $(ECO_DENSITY)/$*.lyrdb $(ECO_DENSITY)/$*.log
+	cp $(filter %.gds,$^) $(ECO_DENSITY)/$*.gds
+	taskset -c $(DENSITY_CPUS) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(ECO_DENSITY)/$*.gds) \
+	  -rd topcell=$* -rd report=$(abspath $(ECO_DENSITY)/$*.lyrdb) -rd log=$(abspath $(ECO_DENSITY)/$*.log) \
+	  -rd threads=2 -rd run_mode=deep -rd precheck_drc=false -rd density_sanity=false > /dev/null
+	taskset -c $(DENSITY_CPUS) python3 scripts/density.py $(ECO_DENSITY)/$*.gds --top $* \
+	  --report $(ECO_DENSITY)/$*.lyrdb --out $@.new
+	mv $@.new $@
+
+.PHONY: eco-signoff eco-signoff-fiber eco-signoff-top
+
+eco-signoff: eco-signoff-fiber eco-signoff-top
+
+eco-signoff-fiber: eco-views-fiber eco-source
+	signoff run signoff/botda_fiber_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-signoff-top: eco-signoff-fiber eco-top
+	signoff run signoff/botda_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+ECO_HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 1.2 --timer "$(TIMER)" \
+                  --out $(ECO_HANDOFF) --work $(ECO)/handoff_work
+
+eco-handoff: eco-checks eco-density $(ECO_SIGNOFF_REPORTS)
+	$(ECO_HANDOFF_RUN) build
+
+$(ECO_SIGNOFF_REPORTS) &:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff
 
 # ------------------------------------------------------------------------------
 # Checks of the fixed layouts
@@ -273,3 +367,25 @@ endif
 # Patched benches
 # ------------------------------------------------------------------------------
 include eco/bench.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Release 1.2's patched benches and model, the mutants of its new RTL lines,
+# and its sign-off benches beside those of release 1.1
+.PHONY: ci-eco-bench ci-eco-mutants ci-eco-signoff-fiber ci-eco-signoff-top
+
+# CI runs its steps one at a time, on the cores that the partition's flow
+# takes elsewhere.
+ci-eco-bench:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ECO_BENCH_CPUS=$(FIBER_CPUS) eco-bench
+
+ci-eco-mutants:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ECO_BENCH_CPUS=$(FIBER_CPUS) \
+	  eco-mutants eco-mutants-selftest
+
+ci-eco-signoff-fiber: $(ECO_SRC)/applied
+	signoff run signoff/botda_fiber_eco.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
+
+ci-eco-signoff-top: $(ECO_SRC)/applied
+	signoff run signoff/botda_eco.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage

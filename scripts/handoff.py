@@ -59,6 +59,31 @@ LEVELS = {
 }
 
 
+# Release 1.2 keeps release 1.1's top database and H-tree, and takes every
+# other view from the metal fix's folders and sign-off runs.
+RELEASE_PATHS = {
+    "1.1": [],
+    "1.2": [
+        ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_eco/"),
+        ("build/signoff/botda/", "build/signoff/botda_eco/"),
+        ("build/botda/htree/", "build/botda/htree/"),
+        ("build/botda_fiber/", "build/eco/botda_fiber/"),
+        ("build/botda/", "build/eco/botda/"),
+        ("build/checks/", "build/eco/checks/"),
+        ("build/density/", "build/eco/density/"),
+    ],
+}
+release_paths = RELEASE_PATHS["1.1"]
+
+
+def moved(path: str) -> str:
+    """The release's own copy of a release 1.1 build path."""
+    for before, after in release_paths:
+        if path.startswith(before):
+            return after + path[len(before):]
+    return path
+
+
 def sha256(path: Path) -> str:
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -76,7 +101,7 @@ def fail(message: str) -> None:
 # Sign-off runs
 # -----------------------------------------------------------------------------
 def signoff_report(level: str) -> dict:
-    path = Path(f"build/signoff/{level}/report.json")
+    path = Path(moved(f"build/signoff/{level}/report.json"))
     if not path.exists():
         fail(f"no sign-off report {path}")
     report = json.loads(path.read_text())
@@ -93,12 +118,12 @@ def liberty(level: str, corner: str) -> list:
     libs = [str(KIT_LIB / f"sg13g2_stdcell_{cells}.lib")]
     libs += [str(SRAM_LIB / f"{name}_{sram}.lib") for name in LEVELS[level]["srams"]]
     if LEVELS[level]["partition_libs"]:
-        libs.append(f"build/botda_fiber/botda_fiber_{corner}.lib")
+        libs.append(moved(f"build/botda_fiber/botda_fiber_{corner}.lib"))
     return libs
 
 
 def spef_source(level: str, corner: str) -> Path:
-    path = Path(f"build/signoff/{level}/parasitics/{CORNERS[corner][0]}.spef")
+    path = Path(moved(f"build/signoff/{level}/parasitics/{CORNERS[corner][0]}.spef"))
     if not path.exists():
         fail(f"no parasitics {path}")
     return path
@@ -220,6 +245,7 @@ def build(args) -> int:
     copies.append(("flow/botda/htree.tcl", "clock/htree.tcl"))
     for corner in CORNERS:
         copies.append((f"build/botda/htree/arrival_{corner}.rpt", f"clock/arrival_{corner}.rpt"))
+    copies = [(moved(source), name) for source, name in copies]
     for source, name in copies:
         if not Path(source).exists():
             fail(f"missing view {source}")
@@ -241,7 +267,7 @@ def build(args) -> int:
     if not commit:
         fail("no commit to name in the manifest")
     entries = sorted(path for path in folder.rglob("*") if path.is_file())
-    manifest = [f"# commit {commit}{' with uncommitted changes' if dirty else ''}",
+    manifest = [f"# release {args.release}, commit {commit}{' with uncommitted changes' if dirty else ''}",
                 "# file\tbytes\tsha256"]
     manifest += [f"{path.relative_to(folder)}\t{path.stat().st_size}\t{sha256(path)}" for path in entries]
     (folder / "MANIFEST.tsv").write_text("\n".join(manifest) + "\n")
@@ -259,7 +285,7 @@ def check(args) -> int:
     folder = Path(args.out)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    report = json.loads(Path(f"build/signoff/{args.level}/report.json").read_text())
+    report = json.loads(Path(moved(f"build/signoff/{args.level}/report.json")).read_text())
     rows = compare(args.timer, args.level, args.mode, Path(args.sdc), folder, work,
                    report["figures"], tuple(args.corner))
     print(table(rows))
@@ -271,6 +297,7 @@ def main() -> int:
     parser.add_argument("--timer", required=True, help="command line of the timer, without its script")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--work", default="build/handoff_work")
+    parser.add_argument("--release", default="1.1", choices=list(RELEASE_PATHS))
     commands = parser.add_subparsers(dest="command", required=True)
     commands.add_parser("build")
     one = commands.add_parser("check")
@@ -279,6 +306,8 @@ def main() -> int:
     one.add_argument("--sdc", required=True)
     one.add_argument("--corner", action="append", required=True, choices=list(CORNERS))
     args = parser.parse_args()
+    global release_paths
+    release_paths = RELEASE_PATHS[args.release]
     return build(args) if args.command == "build" else check(args)
 
 

@@ -549,9 +549,11 @@ foreach group [lsort [array names used]] {
 foreach group [lsort [array names members]] {
   set left 0
   foreach key [array names spares $group,*] {
-    incr left [llength $spares($key)]
+    if {![string match *,tie* $key]} {
+      incr left [llength $spares($key)]
+    }
   }
-  say "group $group: $left spares left"
+  say "group $group: $left logic spares left"
 }
 foreach inst [$block getInsts] {
   if {[string match ${prefix}* [$inst getName]]} {
