@@ -100,3 +100,33 @@ IC-4  ADC and partition scan ports reached      Rows along the south edge under 
       partition pins with no buffer at the      partition hold the port buffers.         top
       top.
 ===== ========================================= ======================================== ================================
+
+4 Release 1.2 sample format
+===========================
+
+Release 1.2 adds the ``FORMAT`` register (interface specification, section
+4.7) as a change in metal on the release 1.1 base layers. The following
+table gives each decision of the change with the case that decided it and
+the test or run that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Decision                                 Covered by
+===== ========================================= ======================================== ================================
+FC-1  Frames 0 to 2 of a shot read samples from The bit acts at the four tap reads of    ``fiber:test=format_window``,
+      up to 31 cycles before the trigger, so an the delay line, where ``COEF`` acts,     mutant "format applied at the
+      inversion at the pins would mix two       and not at the pins or the line's input. delay line's input", run r14
+      formats in one shot after a late write.
+FC-2  The registers are write-only, and a       ``FORMAT`` has an address of its own,    ``fiber:test=format_registers``,
+      ``SCALE`` write with bits 15 to 5 at 0    0x04. The release 1.1 case that wrote    ``fiber:test=config_during_window``
+      would rewrite a bit of ``SCALE``.         0x04 as an unused address uses 0x05.     with its release 1.2 data
+FC-3  Each reset leaf holds 8 loads but one,    The new flop takes a clock leaf with     ``make eco-leaves``, sign-off
+      and ``state_q[1]`` already drives 8.      room. A spare buffer takes one reset     electrical check, run r14
+                                                load and drives it and the flop, and
+                                                another takes the scan load of
+                                                ``state_q[1]``.
+FC-4  The router moves neighbours and clock     Every untouched net is held special,     ``[frozen]`` of both sign-off
+      nets, and three tap nets have wire on     Metal5 and Via4 are blocked but for the  configurations,
+      Metal5, a grid layer.                     touched nets' own wire, and the XOR      ``reports/eco_layers.txt``, run
+                                                takes each old wire from its driving     r14
+                                                end.
+===== ========================================= ======================================== ================================

@@ -14,7 +14,8 @@ asynchronous reset, ``rst_n``. The behaviour of its ports is given in the
 interface specification.
 
 Every figure in these notes comes from release 1.1 (run r12), unless a
-section names another run.
+section names another run. Release 1.2 changes the partition in metal alone,
+and section 11 gives what it changed.
 
 2 Hand-off folder
 =================
@@ -182,20 +183,23 @@ The following table gives the chains. The spine's chains are longer than the
 partitions', so they set the shift time: 1,028 shift cycles load every chain,
 41.1 us at the shift clock of 40 ns.
 
-=========== =============== ==================
-Chains      Place           Flops each
-=========== =============== ==================
-0 to 3      Fiber 0         658, 658, 658, 659
-4 to 7      Fiber 1         658, 658, 658, 659
-8 to 11     Spine           1,028
-12 to 15    Fiber 2         658, 658, 658, 659
-16 to 19    Fiber 3         658, 658, 658, 659
-=========== =============== ==================
+=========== =============== ================== ==================
+Chains      Place           Flops each, 1.1    Flops each, 1.2
+=========== =============== ================== ==================
+0 to 3      Fiber 0         658, 658, 658, 659 658, 658, 659, 659
+4 to 7      Fiber 1         658, 658, 658, 659 658, 658, 659, 659
+8 to 11     Spine           1,028              1,028
+12 to 15    Fiber 2         658, 658, 658, 659 658, 658, 659, 659
+16 to 19    Fiber 3         658, 658, 658, 659 658, 658, 659, 659
+=========== =============== ================== ==================
 
-The project's shift simulation passes a pattern through all 20 chains of
-the routed netlists (14,644 scan flops). The 91 scan flops of the spare
-groups (16 in each partition copy and 27 in the top) stand in no chain, and
-their clock and scan inputs are tied low.
+In release 1.2 the ``FORMAT`` register is a spare scan flop stitched into
+each partition's third chain, between ``u_fir.tap_coefficient[0][5]`` and
+``u_fir.tap_coefficient[2][1]``. The project's shift simulation passes a
+pattern through all 20 chains of the routed netlists (14,644 scan flops in
+release 1.1, 14,648 in release 1.2, run r14). The other scan flops of the
+spare groups (16 in each partition copy in 1.1, 15 in 1.2, and 27 in the
+top) stand in no chain, and their clock and scan inputs are tied low.
 
 7 Reset
 =======
@@ -292,3 +296,50 @@ there. Metal5 needs the most. The deck counts Metal1 a little higher than the
 script (28.41% against 28.37%), because it adds the area of shapes that
 overlap across cell instances twice. The partition's own report, in which
 only minimum rules fired as well, is in the hand-off folder.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds the register ``FORMAT`` at address 0x04 of each partition
+(interface specification, sections 4.7 and 7.1). Bit 0 at 1 takes the ADC
+samples as offset binary. Its reset value, 0, keeps release 1.1's behaviour,
+and each partition copy is set through its own configuration packets.
+
+The change was made in metal on the release 1.1 base layers of the
+partition, with its spare cells, and the top's own layout is release 1.1's.
+The following table gives the layers that changed. Every other layer of both
+levels, the base layers, Metal1, Metal5, TopMetal1 and TopMetal2 with their
+vias included, is as release 1.1 drew it (run r14).
+
+=============== =============================================================
+Level           Layers changed
+=============== =============================================================
+``botda_fiber`` Metal2, Metal3, Metal4, Via1, Via2 and Via3 on 70 nets
+``botda``       none: the top's DEF is release 1.1's, and its merged GDS
+                differs only inside the partition cell
+=============== =============================================================
+
+The partition's abstract is unchanged. Its GDS, netlist, parasitics and
+timing views are new, and so are the top's merged GDS and timing views,
+which hold the partition's. The new register is clocked 1 ps after the
+other seven registers of its clock leaf, and the reset and scan-enable
+leaves that it joined are within the fanout limit of eight.
+
+The fix used 28 spare cells in seven of the partition's 16 groups. The
+following table gives the logic cells left in each group, tie cells not
+counted. Each group held 14 before the fix.
+
+=================== ========================================= ==========
+Groups              Used                                      Left each
+=================== ========================================= ==========
+``band05``          7, the decode and the first tap read      7
+``band06``          11, the register, its mux and fan-out     3
+                    buffer, decode, a tap read and a reset
+                    branch
+``band13``          5, strobe, its buffer and the window term 9
+``band12``          2, the flag's next state                  12
+``band04``,         1 each, a decode NOR or a tap read        13
+``band07``,
+``band15``
+the other nine      none                                      14
+=================== ========================================= ==========

@@ -437,3 +437,47 @@ repairs instead every net over 85% of the cumulative-area limit, and
 routes again after each round, so that no net ends above a ratio of 170
 against 200 by the router's count. At the top this runs while the H-tree's
 nets are still special, so that the reroute leaves the trunk as drawn.
+
+13 Metal fix of release 1.2
+===========================
+
+Release 1.2 adds the ``FORMAT`` register (interface specification, section
+4.7) to the routed partition of release 1.1 with spare cells and metal
+alone. No cell is added, removed, resized or moved, and no fill changes.
+The fix is a stage of its own on release 1.1's final database, in three
+steps.
+
+The edit finds every net from the RTL's register names, as synthesis keeps
+them. It builds the decode of ``write_valid & (write_address == 0x004)`` as
+three NAND terms of NOR pairs, so that it needs only NOR2, NAND2 and
+inverters, with an AOI21 whose A inputs are joined standing in for a NOR2
+where a group has none left. The register holds its value through a mux, as
+the other settings do. The flag ``config_written`` gains ``write_format &
+window_open`` through an AOI21 and an inverter on its next state, where
+``window_open`` is ``state_q == 1``, a state in which ``open_window`` is 0.
+Each tap read gets an XOR. Every gate is a spare of the group nearest to the
+cells that it joins. A strobe that runs to both the mux and the flag, 400 um
+apart, gets a spare ``sg13g2_buf_4``, as does the register's output, which
+reaches the four tap reads over 450 um.
+
+A net that would pass its fanout limit of eight hands one load, a scan load
+where it has one, to a spare buffer, which then drives that load and the new
+one. The reset leaves are full but one, so the new register takes its reset
+that way, and its clock from a leaf of the ungated tree with room within
+the 200 um reach. The register joins the chain hop on its own clock leaf
+that adds the least wire, so its scan path sees no skew.
+
+The router reroutes touched nets, but it also moves other wires, clock
+wires included, and trims any wire end that leads to no pin. So every net
+that the fix does not touch is made special while the touched nets route,
+and its wire stays as drawn. The grid layers, Metal5 and TopMetal1, and the
+vias Via4 and TopVia1 must not change. Three tap nets have wire on Metal5,
+so each keeps its old wire and its loads, and the XOR that now drives it
+stands near the register, at the wire's driving end, so that none of the
+held wire is left dangling. The touched nets' wire is first cut back from
+the pins that each lost, but never on a held layer. Metal5 and Via4 are
+then blocked for the router but for 0.37 um round each touched net's own
+Metal5 wire and 0.6 um round its Via4 cuts. The first keeps 0.21 um of
+spacing from the wire's 0.1 um half width and the via pad, and still
+covers the next track at 0.42 um. The second keeps the cut spacing of 0.29
+um, so no new Via4 can stand on a held wire.

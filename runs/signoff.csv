@@ -13,6 +13,20 @@ botda,setup_slack_ns,1.04161
 botda,synth_cells,23703
 botda,timed_endpoints,25421
 botda,wire_length_um,1.57048e+06
+botda_eco,bench_fit_cycles_per_bin,8
+botda_eco,cell_area_um2,516563
+botda_eco,core_area_um2,8.65013e+06
+botda_eco,die_area_um2,9.3229e+06
+botda_eco,excepted_endpoints,8246
+botda_eco,exceptions,6
+botda_eco,hold_slack_ns,0.086718
+botda_eco,max_delays_ns,9.5238
+botda_eco,period_ns,9.5238
+botda_eco,power_mw,135.057
+botda_eco,setup_slack_ns,1.04161
+botda_eco,synth_cells,23703
+botda_eco,timed_endpoints,25421
+botda_eco,wire_length_um,1.57048e+06
 botda_fiber,bench_updates_per_cycle,1
 botda_fiber,cell_area_um2,357981
 botda_fiber,core_area_um2,581018
@@ -27,3 +41,17 @@ botda_fiber,setup_slack_ns,1.11648
 botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
 botda_fiber,wire_length_um,950605
+botda_fiber_eco,bench_updates_per_cycle,1
+botda_fiber_eco,cell_area_um2,357981
+botda_fiber_eco,core_area_um2,581018
+botda_fiber_eco,die_area_um2,1.74305e+06
+botda_fiber_eco,excepted_endpoints,5278
+botda_fiber_eco,exceptions,6
+botda_fiber_eco,hold_slack_ns,0.087249
+botda_fiber_eco,max_delays_ns,9.5238
+botda_fiber_eco,period_ns,9.5238
+botda_fiber_eco,power_mw,26.2617
+botda_fiber_eco,setup_slack_ns,0.629726
+botda_fiber_eco,synth_cells,18552
+botda_fiber_eco,timed_endpoints,16213
+botda_fiber_eco,wire_length_um,956116
