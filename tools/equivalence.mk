@@ -7,11 +7,12 @@
 EQUIVALENCE_NETLIST ?= build/botda_fiber/synth.v
 EQUIVALENCE_STAGES  ?= build/botda_fiber/synth_stages
 EQUIVALENCE_RUN     ?= synth
+EQUIVALENCE_DESIGN  ?= designs/botda_fiber.json
 
 EQCHECK_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_CELLS  = $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQCHECK_SRAM   = $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-EQCHECK_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda_fiber.json'))['files']))")
+EQCHECK_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIVALENCE_DESIGN)'))['files']))")
 
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with every input copied one folder below.
@@ -32,6 +33,41 @@ equivalence-fiber:
 	cp $(EQCHECK_SRAM) $$work/in/sram.lib; \
 	cp -r $(EQUIVALENCE_STAGES) $$work/in/stages; \
 	cp tools/eqcheck/botda_fiber.yaml $$work/job.yaml; \
+	cd $$work; \
+	eqcheck --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+ECO_SYNTH_NETLIST ?= build/eco/botda_fiber/synth.v
+ECO_SYNTH_STAGES  ?= build/eco/botda_fiber/synth_stages
+ECO_NETLIST       ?= build/eco/botda_fiber/final.v
+ECO_RUN           ?= final
+
+.PHONY: equivalence-fiber-eco-synth equivalence-fiber-eco
+
+# Patched synthesis against the patched RTL
+equivalence-fiber-eco-synth:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_DESIGN=designs/botda_fiber_eco.json EQUIVALENCE_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQUIVALENCE_STAGES=$(ECO_SYNTH_STAGES) EQUIVALENCE_RUN=eco_synth
+
+# The ECO netlist is proved against the patched synthesis netlist, and that
+# netlist against the RTL first, in the same call. The ECO multipliers keep
+# the release 1.1 structure behind the tap XORs, so neither set of stages
+# guides them to the RTL, and a direct proof was still undecided after 600 s.
+# A wrong or missing tap XOR ends as no answer (exit 2), not as a difference.
+equivalence-fiber-eco: equivalence-fiber-eco-synth
+	@test -f $(ECO_NETLIST) || { echo "equivalence-fiber-eco: no netlist $(ECO_NETLIST)"; exit 1; }
+	set -e; \
+	work=$$(realpath build)/eqcheck/botda_fiber_eco_$(ECO_RUN); \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	python3 tools/eqcheck/remove_ports.py --top botda_fiber --port scan_out $(ECO_SYNTH_NETLIST) $$work/in/golden.v; \
+	python3 tools/eqcheck/remove_ports.py --top botda_fiber --port scan_out $(ECO_NETLIST) $$work/in/net.v; \
+	cp $(EQCHECK_CELLS) $$work/in/stdcell.lib; \
+	cp $(EQCHECK_SRAM) $$work/in/sram.lib; \
+	cp tools/eqcheck/botda_fiber_eco.yaml $$work/job.yaml; \
 	cd $$work; \
 	eqcheck --config job.yaml
 
