@@ -324,7 +324,9 @@ $(ECO_SIGNOFF_REPORTS) &:
 # Checks of the fixed layouts
 # ------------------------------------------------------------------------------
 # The project's scan shift, four-state and flat timing checks, run on the
-# fixed partition in all four places and the top as release 1.1 drew it.
+# fixed partition in all four places and the top as release 1.1 drew it, and
+# the fixed netlist proved equal to the patched RTL through its synthesized
+# netlist.
 ECO_CHECKS = $(ECO)/checks
 ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) FIBER_FINAL_DEF=$(ECO_FIBER)/final.def TOP_FINAL_DEF=$(ECO_TOP)/final.def \
                  FIBER_VIEW_LEF=$(ECO_FIBER)/botda_fiber.lef FIBER_CHAIN_RECORD=$(ECO_FIBER)/scan_chains.txt \
@@ -346,11 +348,13 @@ eco_leaves = FLAT_TOP=botda_fiber FLAT_NETLISTS=$(1) FLAT_SPEF=$(2) FLAT_SDC=con
 
 .PHONY: eco-checks eco-leaves
 
-eco-checks: eco-views-fiber eco-top
+eco-checks: eco-views-fiber eco-top eco-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) \
 	  check-scan check-scan-top check-flat-timing
 	$(CHECKS_PIN) python3 tests/xcheck/xcheck.py --design designs/botda_fiber_eco.json \
 	  --bench tests/xcheck/botda_fiber_xcheck_tb.sv --netlist $(ECO_FIBER_NETLIST) --work $(ECO_CHECKS)/xcheck_gates
+	$(CHECKS_PIN) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber-eco \
+	  ECO_NETLIST=$(ECO_FIBER)/final.v
 
 eco-leaves: eco-views-fiber
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) $(ECO_FIBER_NETLIST) $(FIBER_NETLIST)

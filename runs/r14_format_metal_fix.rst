@@ -94,6 +94,15 @@ final DEF. Only the 70 touched nets changed, and only on these layers:
     layer Via2: 108 shapes added, 54 removed
     layer Via3: 150 shapes added, 3 removed
 
+The 70 rerouted nets are the 28 new ones (``eco_*``), the tie nets of the
+spares that were used (``spare_*_low*``), the outputs of the address, write
+valid, state and tap registers, the flag's old next state (``_16135_``), the
+joined clock, reset and scan-enable leaves (``clknet_leaf_223_clk``,
+``reset_tree_0_253_out``, ``net2844``), the chain hop's net
+(``u_fir.tap_coefficient[0][5]``), the buffered write data bit taken
+(``net1311``) and the net that lost tap 0's next stage (``net1636``). The
+report lists every one.
+
 The three tap nets with wire on Metal5 kept all of it (3, 10 and 11 pieces).
 The tries before this one changed Metal5 or Via4, each for a cause that the
 method now avoids:

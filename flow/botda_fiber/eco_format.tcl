@@ -2,11 +2,9 @@
 # eco_format.tcl : FORMAT register wired from spare cells
 # ------------------------------------------------------------------------------
 
-# Edits the connections of the routed release 1.1 partition only. No cell is
-# added, removed, resized or moved. Every net is found from the RTL's
-# register, port and instance names, and every new gate is a spare of the
-# nearest group that still has one of its kind. The nets whose pins change
-# are listed for the route, with the pins that each one kept and lost.
+# Only connections change, so that the base layers stay as release 1.1 drew
+# them. Nets are found by the RTL's register names, never by names that
+# synthesis or the layout made up.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
