@@ -196,12 +196,27 @@ the top is unchanged, since its own netlist and layout are release 1.1's.
     FLAT TIMING PASS (both modes, slow, typical and fast)
     XCHECK PASS: botda_fiber control outputs known for 400 cycles
 
+``equivalence-fiber-eco`` proved the patched synthesis netlist equal to the
+patched RTL (10 s), then the fixed netlist equal to that netlist (14 s),
+both EQUIVALENT with exit 0. A direct proof of the fixed netlist against the
+RTL was still undecided after 600 s, with either release's synthesis stages,
+since the fixed multipliers keep release 1.1's structure with an XOR in
+front. Two hand-made wrong netlists, one without the XOR on tap 1 and one
+with an XNOR on tap 2, ended with no answer after about 8 minutes each,
+which fails the target. The sign-off command's own ``equiv`` and ``rtl``
+checks passed as well (section 4).
+
 Flat timing of both levels with the fixed partition in all four places gave
 +0.510 ns of setup at the slow corner and +0.107 ns of hold at the fast one,
 in functional mode, with a skew of 0.475 ns and a tap spread of 2 ps. The
 strict antenna deck found no marker on either GDS, with a highest ratio of
 169.0 at both levels, as in release 1.1 (4.5 and 15.0 minutes). The kit's
 density deck on the partition's GDS fired only minimum rules, as before.
+``make eco-drc-extra-top`` ran the top's DRC with the kit's extra rules on
+the reassembled GDS, alone on the machine, and found nothing (``PASS drc 3
+of 3``, 1,183 s). The partition's record run had run its DRC with the extra
+rules too. The check lines of these runs are in ``r14_signoff.txt``, and
+the fix's reports in ``r14_eco_reports.txt``.
 
 6 Benches and mutants
 =====================
