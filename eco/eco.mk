@@ -40,17 +40,13 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_source.sha256
 # netlist is what the changed layout is proved against.
 eco-synth: $(ECO_FIBER)/synth.v
 
-# The inner make defines the netlist's own rule, so this one stands only
-# outside it.
-ifneq ($(FIBER),$(ECO_FIBER))
-$(ECO_FIBER)/synth.v: $(ECO_SRC)/applied FORCE
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FIBER=$(ECO_FIBER) \
-	  FIBER_RTL="$(ECO_FIBER_RTL)" $@
-endif
-
 # The inner make of the patched synthesis defines the partition's own rules
 # for the same folder, so the fix's rules stand only outside it.
 ifneq ($(FIBER),$(ECO_FIBER))
+
+$(ECO_FIBER)/synth.v: $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FIBER=$(ECO_FIBER) \
+	  FIBER_RTL="$(ECO_FIBER_RTL)" $@
 
 # ------------------------------------------------------------------------------
 # Partition: connections, route and final database
@@ -58,21 +54,21 @@ ifneq ($(FIBER),$(ECO_FIBER))
 # The fix starts from release 1.1's final database and changes only
 # connections and metal. Wire on Metal5 and the top metals stays as drawn, so
 # the route keeps its new wire at Metal4 and below.
-ECO_FIBER_RESULTS = $(ECO_FIBER)/layout/results/ihp-sg13g2/botda_fiber/base
-ECO_FIBER_LOGS    = $(ECO_FIBER)/logs
-ECO_FIBER_REPORTS = $(ECO_FIBER)/reports
-ECO_HELD_LAYERS   = Metal5 TopMetal1 TopMetal2
-ECO_HELD_VIAS     = Via4 TopVia1 TopVia2
-ECO_TOP_LAYER     = Metal4
+ECO_FIBER_RESULTS  = $(ECO_FIBER)/layout/results/ihp-sg13g2/botda_fiber/base
+ECO_FIBER_LOGS     = $(ECO_FIBER)/logs
+ECO_FIBER_REPORTS  = $(ECO_FIBER)/reports
+ECO_HELD_LAYERS    = Metal5 TopMetal1 TopMetal2
+ECO_HELD_VIAS      = Via4 TopVia1 TopVia2
+ECO_TOP_LAYER      = Metal4
 ECO_BLOCKED_LAYERS = Metal5 Via4
 ECO_BLOCK_MARGIN   = 370
 ECO_VIA_MARGIN     = 600
-ECO_ROUTE_SEED    = 0
+ECO_ROUTE_SEED     = 0
 
-# $(call eco_flow,TARGETS): the stock flow's targets in the fix's own folder
 # The chain record of release 1.1, which the checks below name otherwise
 ECO_CHAINS_START = $(FIBER)/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
 
+# $(call eco_flow,TARGETS): the stock flow's targets in the fix's own folder
 eco_flow   = $(call layout_flow,$(FIBER_CONFIG),WORK_HOME=$(ECO_FIBER)/layout $(1))
 eco_script = $(call eco_flow,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2))
 
