@@ -297,6 +297,11 @@ script (28.41% against 28.37%), because it adds the area of shapes that
 overlap across cell instances twice. The partition's own report, in which
 only minimum rules fired as well, is in the hand-off folder.
 
+Release 1.2's fix adds wire on Metal2 to Metal4 of the partition. On its
+merged GDS the top's Metal3 and Metal4 are 26.55% and 25.93% dense, and the
+same rules fire, with the Metal3 window minimum in 18 windows in place of 19
+(run r15).
+
 11 Release 1.2
 ==============
 
@@ -321,7 +326,10 @@ Level           Layers changed
 
 The partition's abstract is unchanged. Its GDS, netlist, parasitics and
 timing views are new, and so are the top's merged GDS and timing views,
-which hold the partition's. The new register is clocked 1 ps after the
+which hold the partition's. ``make eco-handoff`` collects release 1.2's
+views into ``build/eco/handoff/`` as section 2 describes, with the manifest
+naming the release. In run r15 its constraints read alone gave every slack
+within 63 ps of sign-off's, against 95 ps allowed. The new register is clocked 1 ps after the
 other seven registers of its clock leaf, and the reset and scan-enable
 leaves that it joined are within the fanout limit of eight.
 
