@@ -13,6 +13,17 @@ TOP_STAMPS  = $(TOP)/stamps
 TOP_VIEWS   = $(TOP)/partition_views
 TOP_RUNS    = build/flow_top/runs.txt
 
+# The stage scripts of the top. A variant of the top (release 1.3) names its
+# own in place of some, and its own configuration.
+TOP_FLOORPLAN_TCL ?= $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl rows.tcl pdn.tcl supply_pins.tcl \
+                     fastroute.tcl report.tcl)
+TOP_PLACE_TCL     ?= $(addprefix $(TOP_FLOW)/,ports.tcl scan_stitch.tcl report.tcl picture.tcl)
+TOP_HTREE_TCL     ?= $(TOP_FLOW)/htree.tcl
+TOP_CTS_TCL       ?= $(TOP_FLOW)/cts.tcl
+TOP_ROUTE_ECO_TCL ?= $(TOP_FLOW)/route_eco.tcl
+TOP_ROUTE_ECO_EXTRA ?=
+TOP_CTS_EXTRA     ?=
+
 # Every run of the top is held to its own cores, apart from the partition's.
 TOP_CPUS ?= 8-11
 TOP_PIN   = taskset -c $(TOP_CPUS)
@@ -115,9 +126,7 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.sha256
 # Floorplan, scan swap and power grid
 # ------------------------------------------------------------------------------
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                       $(TOP_FIBER_VIEWS)/botda_fiber.lef \
-                       $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl rows.tcl pdn.tcl \
-                       supply_pins.tcl fastroute.tcl report.tcl) \
+                       $(TOP_FIBER_VIEWS)/botda_fiber.lef $(TOP_FLOORPLAN_TCL) \
                        $(addprefix flow/botda_fiber/,scan_swap.tcl tracks.tcl)
 
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(THREADS),$(TOP)/synth.v))
@@ -136,7 +145,7 @@ $(TOP)/floorplan.def: $(TOP_STAMPS)/floorplan.sha256
 # Placement
 # ------------------------------------------------------------------------------
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                   $(addprefix $(TOP_FLOW)/,ports.tcl scan_stitch.tcl report.tcl picture.tcl)
+                   $(TOP_PLACE_TCL)
 
 $(eval $(call top_stamp,global_place,$(TOP_PLACE_INPUTS),$(THREADS),$(TOP)/floorplan.def))
 
@@ -206,7 +215,7 @@ top_report = REPORT_STAGE=$(1) REPORT_NAME=$(2) REPORT_PARASITICS=$(3) REPORT_DI
 # slow session keeps its layout. Extraction of the tree's wires alone needs
 # laypnr to keep parasitics of a layout that is not wired through.
 TOP_TREE_EXTRACT = -allow_connection_faults
-TOP_HTREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW)/htree.tcl tools/botda.mk
+TOP_HTREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_HTREE_TCL) tools/botda.mk
 
 $(eval $(call top_stamp,htree,$(TOP_HTREE_INPUTS),$(THREADS),$(TOP)/place.def))
 
@@ -215,7 +224,7 @@ $(TOP)/htree/arrival.rpt: $(TOP_STAMPS)/htree.sha256
 	for corner in slow typ fast; do \
 	  HTREE_DIR=$(abspath $(TOP)/htree) TREE_EXTRACT_ARGS="$(TOP_TREE_EXTRACT)" \
 	  $(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),run \
-	    RUN_SCRIPT=$(TOP_FLOW)/htree.tcl RUN_LOG_NAME_STEM=htree_$$corner CORNERS=$$corner) \
+	    RUN_SCRIPT=$(TOP_HTREE_TCL) RUN_LOG_NAME_STEM=htree_$$corner CORNERS=$$corner) \
 	    $(call top_logged,$(TOP_LOGS)/htree_$$corner.log); \
 	done
 	cat $(TOP)/htree/arrival_slow.rpt $(TOP)/htree/arrival_typ.rpt $(TOP)/htree/arrival_fast.rpt > $@
@@ -228,7 +237,7 @@ $(TOP)/htree/arrival.rpt: $(TOP_STAMPS)/htree.sha256
 TOP_LAYOUT_HOOK = tools/botda_layout.tcl
 
 TOP_CTS_INPUTS = $(TOP)/htree/htree.odb $(TOP_SDC) $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-                 $(TOP_LAYOUT_HOOK) $(addprefix $(TOP_FLOW)/,cts.tcl latency.tcl report.tcl) \
+                 $(TOP_LAYOUT_HOOK) $(TOP_CTS_TCL) $(TOP_CTS_EXTRA) $(addprefix $(TOP_FLOW)/,latency.tcl report.tcl) \
                  $(addprefix $(TOP_FIBER_VIEWS)/botda_fiber_,fast.lib typ.lib)
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(THREADS),$(TOP)/htree/arrival.rpt))
@@ -237,7 +246,7 @@ $(TOP)/cts.def: $(TOP_STAMPS)/cts.sha256
 	@mkdir -p $(TOP_REPORTS)
 	HTREE_DB=$(abspath $(TOP)/htree/htree.odb) LAYOUT_HOOK_TCL=$(abspath $(TOP_LAYOUT_HOOK)) \
 	  TREE_EXTRACT_ARGS="$(TOP_TREE_EXTRACT)" REPORT_DIR=$(abspath $(TOP_REPORTS)) \
-	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_FLOW)/cts.tcl,4_1_cts) \
+	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),$(TOP_CTS_TCL),4_1_cts) \
 	  $(call top_logged,$(TOP_LOGS)/cts.log)
 	$(call top_report,4_cts,cts,placement)
 	ODB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$@ \
@@ -290,11 +299,12 @@ ECO_ROUNDS   ?= 2
 ECO_MAX_SLEW ?= 0.9
 
 $(eval $(call top_stamp,route_eco,$(TOP_RESULTS)/5_route_detailed.odb $(TOP_CONFIG) tools/tools.mk tools/botda.mk \
-  flow/botda_fiber/stage.tcl $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/report.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_MAX_SLEW),$(TOP)/route.def))
+  flow/botda_fiber/stage.tcl $(TOP_ROUTE_ECO_TCL) $(TOP_ROUTE_ECO_EXTRA) tools/route_repair.tcl $(TOP_FLOW)/report.tcl,$(THREADS) $(ECO_ROUNDS) $(ECO_MAX_SLEW),$(TOP)/route.def))
 
 $(TOP)/route_eco.def: $(TOP_STAMPS)/route_eco.sha256
 	STAGE_INPUT=5_route_detailed.odb STAGE_SDC=5_route.sdc STAGE_OUTPUT=5_route_eco.odb \
-	  STAGE_SCRIPT=$(TOP_FLOW)/route_eco.tcl ECO_ROUNDS=$(ECO_ROUNDS) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
+	  STAGE_SCRIPT=$(TOP_ROUTE_ECO_TCL) ECO_ROUNDS=$(ECO_ROUNDS) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
+	  ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
 	  $(TOP_PIN) $(call layout_script,$(TOP_CONFIG),flow/botda_fiber/stage.tcl,route_eco) \
 	  $(call top_logged,$(TOP_LOGS)/route_eco.log)
 	$(call top_report,5_route_eco,route_eco,extracted)
