@@ -304,7 +304,7 @@ include tools/equivalence.mk
 
 CI       = build/ci
 CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan \
-           eco-bench eco-mutants eco-signoff-fiber eco-signoff-top
+           eco-bench eco-mutants eco-signoff-fiber eco-signoff-top r13
 
 # Mutant draws need more cores than the rest of the steps.
 CI_SIGNOFF_CORES ?= 8
@@ -391,9 +391,13 @@ $(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda.sdc tools/synth.tcl tools/t
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-fiber signoff-top
+# make signoff builds and signs off the newest release, 1.3 (release13.mk).
+# Release 1.1 is signoff-r11, and release 1.2 eco-signoff (eco.mk).
+.PHONY: signoff signoff-r11 signoff-fiber signoff-top
 
-signoff: signoff-fiber signoff-top
+signoff: r13-signoff
+
+signoff-r11: signoff-fiber signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
 
 signoff-fiber: final-fiber
@@ -514,3 +518,4 @@ pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_pictu
 # The metal fix of the sample format, its checks and its hand-off. It reads
 # settings of every section above, so it is included last.
 include eco/eco.mk
+include flow/botda13/release13.mk

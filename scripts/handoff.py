@@ -60,7 +60,8 @@ LEVELS = {
 
 
 # Release 1.2 keeps release 1.1's top database and H-tree, and takes every
-# other view from the metal fix's folders and sign-off runs.
+# other view from the metal fix's folders and sign-off runs. Release 1.3 has
+# release 1.2's partition and a top of its own.
 RELEASE_PATHS = {
     "1.1": [],
     "1.2": [
@@ -72,6 +73,22 @@ RELEASE_PATHS = {
         ("build/checks/", "build/eco/checks/"),
         ("build/density/", "build/eco/density/"),
     ],
+    "1.3": [
+        ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_eco/"),
+        ("build/signoff/botda/", "build/signoff/botda13/"),
+        ("build/botda_fiber/", "build/eco/botda_fiber/"),
+        ("build/botda/", "build/botda13/"),
+        ("build/checks/", "build/botda13/checks/"),
+        ("build/density/", "build/botda13/density/"),
+        ("flow/botda/", "flow/botda13/"),
+    ],
+}
+
+# Views that only some releases hand off: release 1.3's chains cross levels,
+# so test generation gets their order with the lockup latches.
+RELEASE_EXTRAS = {
+    "1.3": [("build/botda13/checks/scan_description.txt", "test/scan_chains.txt"),
+            ("build/botda13/checks/chain_balance.txt", "test/chain_balance.txt")],
 }
 release_paths = RELEASE_PATHS["1.1"]
 
@@ -246,6 +263,7 @@ def build(args) -> int:
     for corner in CORNERS:
         copies.append((f"build/botda/htree/arrival_{corner}.rpt", f"clock/arrival_{corner}.rpt"))
     copies = [(moved(source), name) for source, name in copies]
+    copies += RELEASE_EXTRAS.get(args.release, [])
     for source, name in copies:
         if not Path(source).exists():
             fail(f"missing view {source}")

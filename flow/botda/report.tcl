@@ -147,8 +147,10 @@ if {$tree_built} {
       lappend fiber_late  [expr {$at + [view_insertion $view max_clock_tree_path $slew]}]
     }
     set taps {}
-    foreach tap {clk_tap_fiber0 clk_tap_fiber1 clk_tap_spine clk_tap_fiber2 clk_tap_fiber3} {
-      lappend taps [late_arrival $tap/A $corner]
+    foreach inst [$block getInsts] {
+      if {[string match clk_tap_* [$inst getName]]} {
+        lappend taps [late_arrival [$inst getName]/A $corner]
+      }
     }
 
     lassign [spread $spine] spine_min spine_mean spine_max

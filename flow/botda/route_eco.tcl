@@ -16,8 +16,7 @@ foreach name $::env(TRUNK_NETS) {
 # higher, so it holds edges to 0.9 ns against the limit of 1.0 ns.
 set_propagated_clock [all_clocks]
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -skip_hold \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(ROUTE_REPAIR_TCL)
 
 foreach name $::env(TRUNK_NETS) {
   [$block findNet $name] clearSpecial
