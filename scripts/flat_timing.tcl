@@ -9,9 +9,21 @@ set report     $::env(FLAT_REPORT)
 set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : ""}]
 set tap_pins   [expr {[info exists ::env(FLAT_TAP_PINS)] ? $::env(FLAT_TAP_PINS) : ""}]
 
+# Release 1.3 tightens the skew, matches the levels' latency, keeps a hold
+# reserve on the chain hops and times the scan lockup latches. An empty
+# FLAT_MAX_MATCH reports the levels' mean arrivals without a limit.
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
 set max_insertion  5.1
-set max_skew       0.6
+set max_skew       [setting FLAT_MAX_SKEW 0.6]
 set max_tap_spread 0.100
+set max_match      [setting FLAT_MAX_MATCH ""]
+set hop_reserve    [setting FLAT_HOP_RESERVE ""]
+set lockup_pattern [setting FLAT_LOCKUP ""]
 
 set lines {}
 set missed {}
@@ -45,10 +57,15 @@ proc judge {name value limit unit {where ""}} {
   say $text
 }
 
-proc slack_line {name value} {
+proc slack_line {name value {reserve ""}} {
   global missed
   set text [format "%-28s %8.3f ns" $name $value]
-  if {$value < 0} {
+  set floor 0
+  if {$reserve ne ""} {
+    set floor $reserve
+    append text " (reserve $reserve)"
+  }
+  if {$value < $floor} {
     lappend missed $name
     append text "  MISSED"
   }
@@ -66,6 +83,15 @@ proc none_of {name items} {
 }
 
 say "flat timing of $top, $mode mode, $corner corner"
+
+foreach {name value} [list FLAT_MAX_SKEW $max_skew FLAT_MAX_MATCH $max_match FLAT_HOP_RESERVE $hop_reserve] {
+  if {$value ne "" && ![string is double -strict $value]} {
+    finish 2 "FLAT TIMING FAIL ($name is not a number: $value)"
+  }
+}
+if {[info exists ::env(FLAT_MAX_MATCH)] && $partitions eq ""} {
+  finish 2 "FLAT TIMING FAIL (a latency match needs the partitions named)"
+}
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -174,7 +200,7 @@ foreach instance $partitions {
       continue
     }
     set path [lindex $paths 0]
-    slack_line "hop $instance $direction, hold" [get_property $path slack]
+    slack_line "hop $instance $direction, hold" [get_property $path slack] $hop_reserve
     say "    [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
 }
@@ -200,6 +226,135 @@ foreach instance $partitions {
 }
 
 # ------------------------------------------------------------------------------
+# Scan lockup latches
+# ------------------------------------------------------------------------------
+# Each latch closes on the rising clock at its gate and opens on the falling
+# one, so both arrivals are listed. The partition pin is found by following
+# the latch output through single-input cells, since hold repair may have put
+# buffers behind it, and through the data input of the scan_en select ahead
+# of the partition.
+proc partition_pin_after {pin} {
+  global partitions
+  set visited {}
+  set pins [list $pin]
+  for {set depth 0} {$depth < 16 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach driver $pins {
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq "" || [dict exists $visited [get_full_name $net]]} {
+        continue
+      }
+      dict set visited [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $load]
+        foreach instance $partitions {
+          if {[string match "$instance/scan_in\\\[*" $name]} {
+            return $load
+          }
+        }
+        if {[get_property $load is_hierarchical]} {
+          continue
+        }
+        set cell [get_cells -of_objects $load]
+        if {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1
+            || ([string match sg13g2_mux2_* [get_property $cell ref_name]] && [get_property $load lib_pin_name] eq "A1")} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set pins $next
+  }
+  return ""
+}
+
+proc worst_hold {args} {
+  set paths [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The pattern may also match the latches' tie cells, which are left out.
+if {$lockup_pattern ne ""} {
+  set level_sensitive {}
+  foreach cell [all_registers -level_sensitive -cells] {
+    dict set level_sensitive [get_full_name $cell] 1
+  }
+  set latches {}
+  set others 0
+  foreach cell [get_cells -quiet $lockup_pattern] {
+    if {[dict exists $level_sensitive [get_full_name $cell]]} {
+      lappend latches [get_full_name $cell]
+    } else {
+      incr others
+    }
+  }
+  set latches [lsort $latches]
+  if {![llength $latches]} {
+    finish 2 "FLAT TIMING FAIL (no lockup latch matches $lockup_pattern)"
+  }
+  say [format "%-28s %8d, and %d other cells left out" "lockup latches $lockup_pattern" [llength $latches] $others]
+  say [format "%-28s %9s %9s %8s %8s  %s" "lockup latch" "gate rise" "gate fall" "D hold" "Q hold" "partition pin"]
+  foreach name $latches {
+    set gate   [get_pins -quiet $name/GATE_N]
+    set input  [get_pins -quiet $name/D]
+    set output [get_pins -quiet $name/Q]
+    if {$gate eq "" || $input eq "" || $output eq ""} {
+      say [format "%-28s  MISSED (no GATE_N, D and Q, so not an active-low latch)" $name]
+      lappend missed "lockup $name"
+      continue
+    }
+
+    set faults {}
+    set rise [get_property $gate arrival_max_rise]
+    set fall [get_property $gate arrival_max_fall]
+    foreach edge {rise fall} {
+      set value [set $edge]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        set $edge ""
+        lappend faults "no clock $edge"
+      }
+    }
+
+    set into [worst_hold -to $input]
+    if {$into eq ""} {
+      lappend faults "no timed path into D"
+    } elseif {$into < 0} {
+      lappend faults "D hold"
+    }
+
+    set target [partition_pin_after $output]
+    set beyond ""
+    if {$target eq ""} {
+      set target_name "(none)"
+      lappend faults "Q reaches no partition scan input"
+    } else {
+      set target_name [get_full_name $target]
+      set beyond [worst_hold -through $output -through $target]
+      if {$beyond eq "" && $mode eq "func"} {
+        set target_name "$target_name, not timed: scan_en is held low"
+      } elseif {$beyond eq ""} {
+        lappend faults "no timed path from Q"
+      } elseif {$beyond < 0} {
+        lappend faults "Q hold"
+      }
+    }
+
+    set columns {}
+    foreach value [list $rise $fall $into $beyond] {
+      lappend columns [if {$value eq ""} {string cat -} {format %.3f $value}]
+    }
+    set text [format "%-28s %9s %9s %8s %8s  %s" $name {*}$columns $target_name]
+    if {[llength $faults]} {
+      lappend missed "lockup $name"
+      append text "  MISSED ([join $faults {, }])"
+    }
+    say $text
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 # Every flop and SRAM clock pin counts. Skew is the spread of the late
@@ -215,10 +370,37 @@ proc tied {pin} {
   return 0
 }
 
+# The levels' means take the same pins, a pin below a partition instance
+# counting for the partitions and any other for the spine.
+proc level_of {name} {
+  global partitions
+  foreach instance $partitions {
+    if {[string match "$instance/*" $name]} {
+      return partition
+    }
+  }
+  return spine
+}
+
+proc is_memory {pin} {
+  global memory_of
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set key [get_full_name $cell]
+  if {![info exists memory_of($key)]} {
+    set memory_of($key) [expr {[get_property $cell is_memory] ? 1 : 0}]
+  }
+  return $memory_of($key)
+}
+
 set latest  -1e30
 set earliest 1e30
 set unclocked {}
 set tied_pins 0
+foreach level {spine partition} {
+  set arrival_sum($level) 0.0
+  set flop_count($level) 0
+  set memory_count($level) 0
+}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[tied $pin]} {
     incr tied_pins
@@ -228,6 +410,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend unclocked [get_full_name $pin]
     continue
+  }
+  if {[info exists ::env(FLAT_MAX_MATCH)]} {
+    set level [level_of [get_full_name $pin]]
+    set arrival_sum($level) [expr {$arrival_sum($level) + $arrival}]
+    if {[is_memory $pin]} {
+      incr memory_count($level)
+    } else {
+      incr flop_count($level)
+    }
   }
   if {$arrival > $latest} {
     set latest $arrival
@@ -244,6 +435,28 @@ if {$latest > -1e30} {
   judge "insertion delay" $latest $max_insertion ns "at $latest_pin"
   say [format "%-28s %8.3f ns  at %s" "earliest clock arrival" $earliest $earliest_pin]
   judge "skew" [expr {$latest - $earliest}] $max_skew ns
+}
+
+# ------------------------------------------------------------------------------
+# Latency of the levels
+# ------------------------------------------------------------------------------
+if {[info exists ::env(FLAT_MAX_MATCH)]} {
+  foreach level {spine partition} {
+    set count [expr {$flop_count($level) + $memory_count($level)}]
+    if {$count == 0} {
+      finish 2 "FLAT TIMING FAIL (no clocked $level register)"
+    }
+    set mean($level) [expr {$arrival_sum($level) / $count}]
+    say [format "%-28s %8.3f ns  over %d flops and %d SRAM clock pins" "$level mean clock arrival" \
+         $mean($level) $flop_count($level) $memory_count($level)]
+  }
+  set difference [expr {$mean(spine) - $mean(partition)}]
+  if {$max_match ne ""} {
+    judge "mean arrival difference" [expr {abs($difference)}] $max_match ns \
+      [format "spine minus partitions %+.3f ns" $difference]
+  } else {
+    say [format "%-28s %8.3f ns  spine minus partitions, no limit" "mean arrival difference" $difference]
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -214,7 +214,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the harness, file list and trace")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--flop-cells", default="sg13g2_sdf*")
-    parser.add_argument("--expect", help="chain record of the flow: SCAN_IN SCAN_OUT LENGTH a line")
+    parser.add_argument("--expect", help="chain record of the flow: SCAN_IN SCAN_OUT LENGTH a line, or the"
+                        " top's with SCAN_IN SCAN_OUT SPINE_FLOPS PARTITION_PIN PARTITION_FLOPS LATCH")
     parser.add_argument("--level-chains", type=int, default=4, help="chains of one level, balanced together")
     parser.add_argument("--balance-pct", type=float, default=5.0)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -330,12 +331,16 @@ def main():
         if args.expect:
             if not os.path.isfile(args.expect):
                 raise CheckError(f"missing chain record {args.expect}")
+            # A chain ahead of a partition counts its spine segment and the
+            # partition chain behind the lockup latch, which takes no cycle.
+            headers = (re.compile(r"scan_in\[(\d+)\] scan_out\[\d+\] (\d+)(?: spine)?"),
+                       re.compile(r"scan_in\[(\d+)\] scan_out\[\d+\] (\d+) \S+/scan_in\[\d+\] (\d+) \S+"))
             expected = {}
             for line in pathlib.Path(args.expect).read_text().split("\n"):
-                words = line.split()
-                match = re.fullmatch(r"scan_in\[(\d+)\]", words[0]) if len(words) == 3 else None
-                if match:
-                    expected[int(match.group(1))] = int(words[2])
+                for header in headers:
+                    match = header.fullmatch(line.rstrip())
+                    if match:
+                        expected[int(match.group(1))] = sum(int(count) for count in match.groups()[1:])
             if sorted(expected) != list(range(args.chains)):
                 raise CheckError(f"chain record {args.expect} lists chains {sorted(expected)}")
             for chain in range(args.chains):
