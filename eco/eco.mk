@@ -203,7 +203,7 @@ ECO_TOP_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP)/final.
                  $(TOP_CONFIG) tools/tools.mk tools/botda.mk $(addprefix $(TOP_FLOW)/,report.tcl gds_cells.py) \
                  flow/botda_fiber/gds_dates.py flow/botda_fiber/views.tcl scripts/lef_compare.py
 
-$(eval $(call stamp,eco_top,$(ECO_TOP_INPUTS),$(THREADS),$(TOP)/final.def $(ECO_FIBER)/botda_fiber.lef))
+$(eval $(call stamp,eco_top,$(ECO_TOP_INPUTS),$(THREADS),$(TOP)/final.def $(TOP)/botda.lef $(ECO_FIBER)/botda_fiber.lef))
 
 $(ECO_TOP)/final.def: $(STAMPS)/eco_top.sha256
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS) $(ECO_TOP)/layout/logs/ihp-sg13g2/botda/base
