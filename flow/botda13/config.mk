@@ -48,6 +48,9 @@ export SPINE_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export SPINE_DELAY_FILL  = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16
 export SPINE_DELAY_MOST  = 4
 
+# The antenna diode under the body tap's TopMetal1 drop
+export HTREE_DIODE_CELL  = sg13g2_antennanp
+
 # The partitions' mean register latency against their view (make's rule for
 # this file times the partition alone)
 export FIBER_CLOCK_REPORT = build/botda13/fiber_clock.txt

@@ -243,6 +243,76 @@ foreach index {0 1 2 3} {
 set tap(band)  [place_buffer clk_tap_band tap $bottom_row [expr {$tap_x(spine) - [dbu 24]}] A]
 set tap(spine) [place_buffer clk_tap_spine tap $body_row $tap_x(body) A]
 
+# The body tap's TopMetal1 drop joins its driver only through TopMetal2, so
+# while TopMetal1 is etched it hangs on the tap's gate alone: 92% of the
+# cumulative-area limit by the router's count, and 184.8 against 200 in the
+# kit's deck with small diodes not counted. An antenna diode in the next row,
+# with its pin under the drop, takes that charge. The row north of the tap
+# is taken, or the south one where a fixed cell stands in the way.
+set diode_master [[ord::get_db] findMaster $::env(HTREE_DIODE_CELL)]
+lassign [pin_point $tap(spine) A] drop_x
+
+# A site in the row for the diode, as {origin margin y}, such that the drop's
+# line crosses one of its Metal1 pin shapes as far inside as can be, or {} if
+# a fixed cell stands in the way. The stack lands at that shape's middle.
+proc diode_site {row master x} {
+  set block [ord::get_db_block]
+  set site  [[$row getSite] getWidth]
+  set left  [[$row getBBox] xMin]
+  set best  {}
+  foreach mpin [[$master findMTerm A] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set origin [expr {$left + round(double($x - [centre_x $box] - $left) / $site) * $site}]
+      set margin [expr {min($x - $origin - [$box xMin], $origin + [$box xMax] - $x)}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$row getOrient] eq "MX"} {
+        set y [expr {[$master getHeight] - $y}]
+      }
+      if {$best eq "" || $margin > [lindex $best 1]} {
+        set best [list $origin $margin [expr {[[$row getBBox] yMin] + $y}]]
+      }
+    }
+  }
+  set origin [lindex $best 0]
+  set box [list $origin [[$row getBBox] yMin] [expr {$origin + [$master getWidth]}] [[$row getBBox] yMax]]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMin] < [lindex $box 2] && [$other xMax] > [lindex $box 0] && \
+        [$other yMin] < [lindex $box 3] && [$other yMax] > [lindex $box 1]} {
+      return {}
+    }
+  }
+  return $best
+}
+
+set diode_row ""
+set body_box [$body_row getBBox]
+foreach wanted [list [$body_box yMax] [expr {2 * [$body_box yMin] - [$body_box yMax]}]] {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$diode_row eq "" && [$box yMin] == $wanted && [$box xMin] < $drop_x && [$box xMax] > $drop_x} {
+      set found [diode_site $row $diode_master $drop_x]
+      if {$found ne ""} {
+        set diode_row $row
+        lassign $found origin margin diode_y
+      }
+    }
+  }
+}
+if {$diode_row eq ""} {
+  utl::error FLW 975 "No free site beside the body tap for its antenna diode."
+}
+if {$margin < [dbu 0.15]} {
+  utl::error FLW 976 "The body tap's drop passes [microns $margin] um inside its diode's pin."
+}
+set diode [odb::dbInst_create $block $diode_master clk_tap_spine_diode]
+$diode setOrient [$diode_row getOrient]
+$diode setLocation $origin [[$diode_row getBBox] yMin]
+$diode setPlacementStatus FIRM
+
 # Standard cells under the buffers give way to them.
 detailed_placement
 global_connect
@@ -275,6 +345,8 @@ foreach side {west east spine} {
   set branch_net($side) [clock_net clk_branch_${side}_out]
   [$branch($side) findITerm X] connect $branch_net($side)
 }
+[$diode findITerm A] connect $branch_net(spine)
+set diodes([$tap(spine) getName]) [list $diode $diode_y]
 foreach {index side} {0 west 1 west 2 east 3 east spine spine band spine} {
   [$tap($index) findITerm A] connect $branch_net($side)
   set name [expr {$index in {spine band} ? "clk_tap_$index" : "clk_tap_fiber$index"}]
@@ -303,17 +375,38 @@ set trunk_layer [$tech findLayer TopMetal2]
 set top_via     [$tech findVia TopVia2EWNS]
 set stack       [lmap name {TopVia1EWNS Via4_XY Via3_YY_s Via2_XX_s} { $tech findVia $name }]
 
-# From a junction on a TopMetal2 track down to a pin
+# From a junction on a TopMetal2 track down to a pin. A pin with a diode gets
+# a second stack where the drop passes over the diode's pin.
 proc drop {encoder junction inst pin} {
-  global top_via stack tech
+  global top_via stack tech diodes
   lassign [pin_point $inst $pin] x y first_via
   $encoder newPath $junction ROUTED
   $encoder addTechVia $top_via
-  $encoder addPoint $x $y
+  set name [$inst getName]
+  if {[info exists diodes($name)]} {
+    lassign $diodes($name) diode diode_y
+    set diode_via Via1_XY_s
+    if {$diode_y > $y} {
+      set branch [$encoder addPoint $x $diode_y]
+      $encoder addPoint $x $y
+    } else {
+      $encoder addPoint $x $y
+      set branch [$encoder addPoint $x $diode_y]
+    }
+  } else {
+    $encoder addPoint $x $y
+  }
   foreach via [concat $stack [$tech findVia $first_via]] {
     $encoder addTechVia $via
   }
   $encoder addITerm [$inst findITerm $pin]
+  if {[info exists diodes($name)]} {
+    $encoder newPath $branch ROUTED
+    foreach via [concat $stack [$tech findVia $diode_via]] {
+      $encoder addTechVia $via
+    }
+    $encoder addITerm [$diode findITerm A]
+  }
 }
 
 # A net runs along its track with a junction above every pin. A folded load
