@@ -55,6 +55,11 @@ export HTREE_DIODE_CELL  = sg13g2_antennanp
 # this file times the partition alone)
 export FIBER_CLOCK_REPORT = build/botda13/fiber_clock.txt
 
+# The north band's spare groups keep release 1.1's stretch, and so the count
+# and mix of the top's spares (20 in the spine and 7 in the band). Found from
+# this top's own placement, the stretch is 1,800 um and holds 6 groups.
+export SPARE_NORTH_STRETCH = 2240.32 4440.32
+
 # The partition's chain record, release 1.2
 export SCAN_PARTITION_CHAINS = build/eco/botda_fiber/scan_chains.txt
 

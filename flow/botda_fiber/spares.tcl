@@ -119,7 +119,8 @@ proc region_spine {} {
 
 # The north band runs above every partition. Only the stretch that holds the
 # top's placed logic is a region: bins of one reach along the band count
-# where their cells fill 5% of the bin or more.
+# where their cells fill 5% of the bin or more. SPARE_NORTH_STRETCH, where it
+# is set, gives the stretch instead, as two x places in um.
 proc region_north {} {
   global reach dbu
   set block [ord::get_db_block]
@@ -144,6 +145,10 @@ proc region_north {} {
   foreach index [list 0 [expr {[llength $full] / 2}] end] {
     lassign [lindex $full $index] row_bottom row_top
     lappend ::obstacles [list [$core xMin] $row_bottom [$core xMax] $row_top]
+  }
+  if {[info exists ::env(SPARE_NORTH_STRETCH)] && $::env(SPARE_NORTH_STRETCH) ne ""} {
+    lassign $::env(SPARE_NORTH_STRETCH) from to
+    return [list [list [expr {round($from * $dbu)}] $y0 [expr {round($to * $dbu)}] $y1]]
   }
   set bins [expr {($x1 - $x0 + $reach - 1) / $reach}]
   for {set i 0} {$i < $bins} {incr i} {
