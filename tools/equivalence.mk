@@ -80,6 +80,9 @@ equivalence-fiber-eco: equivalence-fiber-eco-synth
 TOP_EQUIVALENCE_NETLIST ?= build/botda/final.v
 TOP_EQUIVALENCE_STAGES  ?= build/botda/synth_stages
 TOP_EQUIVALENCE_RUN     ?= final
+# A release whose top needs its own job names it by TOP_EQUIVALENCE_VARIANT.
+TOP_EQUIVALENCE_VARIANT ?=
+TOP_EQUIVALENCE_JOB     ?= tools/eqcheck/botda$(TOP_EQUIVALENCE_VARIANT).yaml
 
 EQCHECK_RESULT_RAM = $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EQCHECK_PARTITION  = build/botda_fiber/botda_fiber_slow.lib
@@ -101,7 +104,7 @@ equivalence-top:
 	cp $(EQCHECK_RESULT_RAM) $$work/in/sram.lib; \
 	cp $(EQCHECK_PARTITION) $$work/in/partition.lib; \
 	cp -r $(TOP_EQUIVALENCE_STAGES) $$work/in/stages; \
-	cp tools/eqcheck/botda.yaml $$work/job.yaml; \
+	cp $(TOP_EQUIVALENCE_JOB) $$work/job.yaml; \
 	cd $$work; \
 	eqcheck --config job.yaml
 
