@@ -17,7 +17,9 @@ text = open(globals()["def"]).read()
 rerouted = set(re.findall(r"^net (\S+)$", open(globals()["nets"]).read(), re.M))
 used = set(re.findall(r"^spare (\S+) ", open(globals()["used"]).read(), re.M))
 if not rerouted or not used:
-    sys.exit("eco_picture: no rerouted nets or no spares used in the lists")
+    # KLayout ends with status 0 on sys.exit(message), so report and exit with 1.
+    print("eco_picture: no rerouted nets or no spares used in the lists", file=sys.stderr)
+    sys.exit(1)
 
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
