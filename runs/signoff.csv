@@ -14,19 +14,19 @@ botda,synth_cells,23703
 botda,timed_endpoints,25421
 botda,wire_length_um,1.57048e+06
 botda13,bench_fit_cycles_per_bin,8
-botda13,cell_area_um2,511202
+botda13,cell_area_um2,509132
 botda13,core_area_um2,8.65013e+06
 botda13,die_area_um2,9.3229e+06
 botda13,excepted_endpoints,8246
 botda13,exceptions,6
-botda13,hold_slack_ns,0.140818
+botda13,hold_slack_ns,0.12707
 botda13,max_delays_ns,9.5238
 botda13,period_ns,9.5238
-botda13,power_mw,134.305
-botda13,setup_slack_ns,0.95983
+botda13,power_mw,134.144
+botda13,setup_slack_ns,0.6873
 botda13,synth_cells,23703
 botda13,timed_endpoints,25453
-botda13,wire_length_um,1.60765e+06
+botda13,wire_length_um,1.57593e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
