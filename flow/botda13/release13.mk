@@ -122,9 +122,20 @@ r13-handoff: r13-checks r13-density
 	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 1.3 --timer "$(TIMER)" \
 	  --out $(R13)/handoff --work $(R13)/handoff_work build
 
-r13-pictures: r13-final scripts/gds_picture.py
+# The merged GDS, and the scan runs and the spine's clock drawn from the
+# final DEF: the whole strip, and its south part with the runs' repeaters.
+R13_PICTURE_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_SRAMS)/lef/$(TOP_SRAM).lef \
+                   $(ECO_FIBER)/botda_fiber.lef
+
+r13-pictures: r13-final scripts/gds_picture.py scripts/r13_picture.py
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(R13)/final.gds \
 	  -rd png=doc/images/botda13_strip.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(R13)/final.def \
+	  -rd record=$(R13_TOP_RECORD) -rd lefs="$(R13_PICTURE_LEFS)" \
+	  -rd png=doc/images/botda13_scan_clock.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(R13)/final.def \
+	  -rd record=$(R13_TOP_RECORD) -rd lefs="$(R13_PICTURE_LEFS)" -rd box="0 0 6851.04 300" \
+	  -rd png=doc/images/botda13_scan_clock_south.png -rd width=1400
 
 endif
 include flow/botda13/checks13.mk
