@@ -63,6 +63,29 @@ r13-checks: r13-final r13-chains
 	$(R13_CHECK_MAKE) checks13-scan checks13-flat
 
 # ------------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ------------------------------------------------------------------------------
+# Hold buffer share of the top's cell area, and the top's static drop and DC
+# current density from its last sign-off run's power grid analysis.
+R13_LEFS = $(CHECK_KIT)/lef/sg13g2_tech.lef $(CHECK_KIT)/lef/sg13g2_stdcell.lef \
+           $(CHECK_SRAMS)/lef/$(RESULT_RAM).lef $(R13_FIBER)/botda_fiber.lef
+R13_IR   = build/signoff/botda13/ir
+
+.PHONY: r13-targets
+
+r13-targets:
+	@mkdir -p $(R13_CHECKS)/targets
+	@status=0; \
+	$(TARGETS) hold --def $(R13)/final.def $(addprefix --lef ,$(R13_LEFS)) \
+	  --report $(R13_CHECKS)/targets/hold_botda.txt || status=1; \
+	$(TARGETS) ir --voltage $(R13_IR)/VDD.voltage.csv --voltage $(R13_IR)/VSS.voltage.csv \
+	  --report $(R13_CHECKS)/targets/ir_botda.txt || status=1; \
+	$(TARGETS) current --def $(R13)/final.def $(addprefix --lef ,$(R13_LEFS)) \
+	  --current $(R13_IR)/VDD.current.csv --current $(R13_IR)/VSS.current.csv \
+	  --report $(R13_CHECKS)/targets/current_botda.txt || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Self-tests
 # ------------------------------------------------------------------------------
 # The chain balance check on generated records, then the new flat timing
