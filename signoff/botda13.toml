@@ -80,7 +80,9 @@ reason = "spare lockup latches, one in each spare group, placed for metal fixes 
 # so the partition takes the bit half a cycle after the spine launched it.
 # The path from the latch through the run to the partition is a half-cycle
 # path, and it and the spine-to-partition crossing are timed in the shift
-# mode and in the functional mode's constraints, with no exception.
+# mode and in the functional mode's constraints, with no exception. The
+# partition's scan_out still runs to its port, so no chain crosses from a
+# partition to the spine.
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
