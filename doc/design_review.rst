@@ -130,3 +130,38 @@ FC-4  The router moves neighbours and clock     Every untouched net is held spec
                                                 takes each old wire from its driving     r14
                                                 end.
 ===== ========================================= ======================================== ================================
+
+5 Release 1.3 scan and clock revision
+=====================================
+
+Release 1.3 revises the top's own layout on release 1.2's partition, so that
+the 20 scan chains hold the same number of flops and the spine is clocked
+with the partitions (plan, sections 6.1 and 8.1). The following table gives
+each decision of the revision with the case that decided it and the test or
+run that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Decision                                 Covered by
+===== ========================================= ======================================== ================================
+SC-1  A spine segment ahead of a partition      The segment ends in an active-low        ``make r13-crossings`` (shift
+      chain crosses from the spine's clock      ``sg13g2_dllrq_1`` clocked by the        hold at each of the 16
+      branch to the partition's. A latch on the spine's own tree, the launching side.    crossings, slow and fast),
+      capturing side's clock gives no hold      It passes the last spine flop's data on  flat timing in shift mode,
+      protection, and the partition's           the falling edge, half a cycle before    ``make r13-selftests`` (latch
+      ``scan_out`` reserves no hold margin.     the partition captures it.               held closed stops its chain),
+                                                                                         run r16
+SC-2  Release 1.1's top is also release 1.2's   Release 1.3 has its own flow variant     Release run r16 (release 1.1's
+      top and the start of its frozen check,    (``flow/botda13``), build folder         and 1.2's GDS unchanged),
+      and a 1.3 top built on the 1.1 partition  (``build/botda13``) and sign-off         ``[frozen]`` of the 1.3
+      would lose ``FORMAT``.                    configuration (``botda13``), and takes   configuration
+                                                release 1.2's partition views and GDS.
+SC-3  A partition chain's run from its south-   Spans of repeater rows, 60.48 um long    Sign-off electrical check in
+      edge pins to its spine segment is 1 to    every 240 um along the south strip,      every mode, run r16
+      2.4 mm long, and the south strip had      give the router's repair sites for
+      rows only under the partitions' pins.     the runs' buffers.
+SC-4  The clock-tree stage's estimate of the    The spine's taps get delay chains in     Flat timing's latency match
+      spine's mean latency differs from routed  steps of about 30 ps, chosen at the      (at most 50 ps at the slow
+      timing by about 60 ps, so a match made    clock-tree stage and sized again on      corner), ``make r13-selftests``
+      there misses the 50 ps window.            extracted wires in the top's route ECO   (release 1.2's top must miss),
+                                                stage.                                   run r16
+===== ========================================= ======================================== ================================

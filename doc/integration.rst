@@ -132,7 +132,8 @@ fast     0.895              0.904             0.221      1
 ======== ================== ================= ========== ==================
 
 The limits are 5.1 ns of insertion delay, 0.6 ns of skew and 100 ps of tap
-spread. The mean arrival is sign-off's, from the registers of the top level
+spread. These are the figures of releases 1.1 and 1.2; section 12.2 gives
+release 1.3's. The mean arrival is sign-off's, from the registers of the top level
 alone, and the other figures come from the project's flat timing with each
 level's own extraction.
 
@@ -181,7 +182,8 @@ synchronizers pass ``rst_n`` through and the SRAMs are disabled. In
 functional operation both are 0. The SRAMs' BIST ports are tied inactive.
 The following table gives the chains. The spine's chains are longer than the
 partitions', so they set the shift time: 1,028 shift cycles load every chain,
-41.1 us at the shift clock of 40 ns.
+41.1 us at the shift clock of 40 ns. Release 1.3 balances the chains across
+both levels (section 12.1).
 
 =========== =============== ================== ==================
 Chains      Place           Flops each, 1.1    Flops each, 1.2
@@ -351,3 +353,151 @@ Groups              Used                                      Left each
 ``band15``
 the other nine      none                                      14
 =================== ========================================= ==========
+
+12 Release 1.3
+==============
+
+Release 1.3 lays out the top anew on release 1.2's partition, which it
+takes byte for byte (GDS, abstract, timing views and netlist). The scan
+chains are balanced across the two levels and the spine's clock is matched
+to the partitions' (implementation plan, sections 6.1 and 8.1). The top's
+ports, pin shapes, pin order and outline are release 1.2's, which sign-off's
+frozen check holds, so sections 3 and 5 stand as they are, and the RTL and
+constraints are release 1.2's. ``make signoff`` builds release 1.3, and
+``make r13-handoff`` collects its views into ``build/botda13/handoff/`` as
+section 2 describes, with the scan chain description in
+``test/scan_chains.txt``.
+
+12.1 Scan chains
+----------------
+
+Each partition chain now starts at its ``scan_in`` port with a segment of
+spine flops, which ends in a lockup latch, and then passes through the
+partition to its ``scan_out`` port, as before. In functional mode the
+partition's scan input takes the port directly, through a select on
+``scan_en``. The spine's four chains keep the rest of the spine's flops.
+The following table gives the chains (run r16).
+
+=========== =============== ========================= ======= ============
+Chains      Place           Flops each                Latches Shift cycles
+=========== =============== ========================= ======= ============
+0 to 3      Fiber 0         732: 74, 74, 73 and 73 of 1 each  732
+                            the spine, then 658, 658,
+                            659 and 659 of the
+                            partition
+4 to 7      Fiber 1         as chains 0 to 3          1 each  732
+8 to 11     Spine           734                       none    734
+12 to 15    Fiber 2         as chains 0 to 3          1 each  732
+16 to 19    Fiber 3         as chains 0 to 3          1 each  732
+=========== =============== ========================= ======= ============
+
+A load or unload takes 734 shift cycles, 29.4 us at the shift clock of 40
+ns, where releases 1.1 and 1.2 took 1,028 (41.1 us). The 16 latches are
+``scan_lockup_u_fiberF_C`` (``sg13g2_dllrq_1``, open while the clock is
+low, reset tied inactive), clocked by the spine's tree. A latch adds no
+shift cycle: it passes the segment's last bit on the falling edge, and the
+partition captures it on the next rising edge. The description that test
+generation needs, every chain in shift order with its ports, flops, latch
+and partition, is ``build/botda13/checks/scan_description.txt``, written
+by ``make r13-chains``. The scan shift simulation passes a pattern through
+all 20 chains of the routed netlists, and shift-mode hold at each latch is
+met at both corners (run r16): from the last spine flop into the latch at
+least 0.462 ns at the slow corner and 0.202 ns at the fast one in flat
+timing, and from the latch into the partition about half a shift period.
+
+12.2 Clock
+----------
+
+The H-tree and its five taps are as in releases 1.1 and 1.2. The spine
+branch now feeds two taps: ``clk_tap_band`` for the north band's registers
+and ``clk_tap_spine``, dropped on TopMetal1 to the middle of the spine's
+body, for the rest of the spine, the lockup latches included. Each has a
+delay chain that matches the spine to the partitions. The following table
+gives the clock arrivals by level, from the project's flat timing with each
+level's own extraction (run r16), from the clock port.
+
+======== ============ ============ =========== ========= =========== ==========
+Corner   Partitions'  Spine's mean Difference  Latest    Skew (ns)   Tap spread
+         mean (ns)    (ns)         (ns)        (ns)                  (ps)
+======== ============ ============ =========== ========= =========== ==========
+slow     1.899        1.897        -0.002      1.996     0.270       3
+typical  1.168        1.174        +0.006      1.239     0.178       2
+fast     0.755        0.762        +0.006      0.805     0.122       1
+======== ============ ============ =========== ========= =========== ==========
+
+The limits are 50 ps on the difference at the slow corner, 5.1 ns of
+insertion delay, 0.350 ns of skew at the slow corner in this release (0.6
+ns in the specification) and 100 ps of tap spread. The lockup latches'
+gates, counted apart since they are not edge-triggered, see the clock's
+rising edge 1.860 to 1.963 ns after the port at the slow corner and 0.719
+to 0.766 ns at the fast one.
+
+12.3 Spare cells
+----------------
+
+The spare groups keep their count and mix: 27 groups of 19 cells in the
+top, 20 in the spine and 7 in the north band, in the places that release
+1.1 gave them (section 8 and the README's picture), and the partition's 16
+groups as release 1.2 left them. The top's groups stand at the following
+places, lower left corners, in um.
+
+================= ===================================================
+Groups            Places
+================= ===================================================
+``spare_spine00`` x 3,090.24, 3,302.88, 3,515.04 and 3,727.68 (west to
+to ``spine19``    east) in rows at y 325.08, 491.40, 653.94, 816.48
+                  and 979.02 (south to north), numbered west to east
+                  and then north
+``spare_north00`` y 1,281.42, x 2,380.80, 2,695.20, 3,009.60, 3,324.00,
+to ``north06``    3,637.92, 3,952.32 and 4,266.72
+================= ===================================================
+
+12.4 Antennas, extra DRC rules and density
+------------------------------------------
+
+The kit's antenna deck, run with only diodes over 0.16 um2 counted (``make
+r13-antenna``, 34.6 minutes), finds no marker in release 1.3's merged GDS,
+and its highest cumulative metal ratio is 169.2 against 200 (run r16). The
+spine's body tap, whose TopMetal1 drop joins its driver only through
+TopMetal2, has an ``sg13g2_antennanp`` under the drop for that reason.
+The top's DRC with the kit's extra rules (``make r13-drc-extra``, the
+sign-off command's drc check with ``extra_rules`` on) ran 862 rules on the
+same GDS and found no marker, with the partitions and SRAMs as black boxes
+checked in their own runs (run r16).
+
+The kit's density deck ran as shipped on release 1.3's merged GDS (``make
+r13-density``, 58.6 minutes beside other runs), and the project's script
+measured each metal. As in section 10, only minimum rules fired (the global
+minimum of each metal but TopMetal2 and of Activ, and the 800 um window
+minimum on Metal2 to Metal5, in 51, 19, 51 and 51 windows), and no maximum
+or slit rule, so the chip's fill must reach into the block. The following
+table gives the drawn density (run r16).
+
+=========== ========== ============ =============
+Layer       Density    Lowest       Highest
+                       window       window
+=========== ========== ============ =============
+Metal1      28.38%     26.84%       31.40%
+Metal2      23.07%     15.09%       22.57%
+Metal3      26.51%     17.68%       25.91%
+Metal4      25.98%     17.18%       24.87%
+Metal5      12.82%     8.79%        13.81%
+TopMetal1   23.33%     17.30%       27.30%
+TopMetal2   32.36%     30.07%       34.18%
+=========== ========== ============ =============
+
+12.5 Hand-off
+-------------
+
+``make r13-handoff`` collects release 1.3's views into
+``build/botda13/handoff/``, in the layout of section 2: the merged GDS, the
+top's LEF, whose pins and outline are release 1.2's, and the partition's, Liberty of both levels at the slow, typical and fast corners,
+the routed netlists, sign-off's SPEF at each corner, the constraints of
+each level and mode, the H-tree's script and tap arrivals, the density
+notes, and ``test/scan_chains.txt``, the chain description of section
+12.1. Its manifest names release 1.3 and the commit. In run r16 it held 30
+files from the release run's clean clone (commit cdec69c), and its
+constraints read alone gave every slack within 63 ps of sign-off's (the
+partition's typical setup; the top's largest difference was 47 ps, shift
+hold at the slow corner), against 95 ps allowed in functional mode and 400
+ps in shift.

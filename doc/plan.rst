@@ -190,6 +190,42 @@ Total                          1,360.80
 
 The strip is 6,851.04 um by 1,360.80 um (9.32 mm2).
 
+In release 1.3 each partition chain runs from its scan pins on the south
+edge to a segment of spine flops and back (section 8.1): about 2.4 mm each
+way for fibers 0 and 3 and about 1 mm for fibers 1 and 2, 32 runs and about
+54 mm of wire in all. The platform's signal wire estimate, 2.07 ohm/um and
+0.173 fF/um, gives a 2.4 mm run 5.0 kohm and 415 fF, so no cell drives one
+within the repair's slew bound of 0.9 ns at the slow corner: a run needs a
+repeater about every millimetre, where a stage of 1 mm (2.1 kohm, 173 fF)
+behind an ``sg13g2_buf_4`` keeps its edge near 0.8 ns. The three lower port
+rows therefore get repeater spans along the whole south strip, wherever a
+span keeps a site's gap from the port rows under the partitions' pins. The
+following table derives their size.
+
+============================================ ================================
+Item                                         Value
+============================================ ================================
+Repeaters, fibers 0 and 3 (16 runs of 2.4    2 a run, 32
+mm)
+Repeaters, fibers 1 and 2 (16 runs of 1 mm)  1 a run, 16
+Runs passing one place at most               16 (8 chains, both ways)
+Span pitch                                   240 um, so a repeater stands
+                                             within 120 um of its ideal place
+Span                                         60.48 um x 3 rows = 181 um2,
+                                             room for 45 ``sg13g2_buf_4``
+                                             (3.84 um wide), against 16
+                                             runs that may need one there
+Spans                                        28 places x 3 rows = 84
+Span area                                    19,204 um2
+============================================ ================================
+
+A span is wider than the TopMetal1 strap pitch of 50.16 um, so at least one
+strap crosses it and feeds its rails. In run r16 the repair put 57 slew
+buffers and 14 timing buffers into the spans, with the spine's eight scan
+port buffers and a few other cells: 86 cells in all, about 6% of the span
+area. The rows take no height of their own: they lie inside the 15.12 um of
+port rows of the table above.
+
 6 Clock
 =======
 
@@ -223,6 +259,61 @@ Each partition builds its own tree from its clock pin, and its timing views
 give that latency. The top builds the spine's tree from its tap to the same
 latency. Insertion delay is at most 5.1 ns from the clock port to every
 flop and SRAM clock pin, and skew at most 0.6 ns across all of them.
+
+6.1 Spine latency in release 1.3
+--------------------------------
+
+In releases 1.1 and 1.2 the spine's tree hangs from one tap in the north
+band and crosses the whole spine, and the spares and the reset tree made it
+deeper than the partitions'. In flat timing of release 1.2 with extracted
+parasitics at the slow corner its registers are clocked 0.140 ns after the
+partitions' on average, and the skew is 0.475 ns (run r16). Release 1.3
+keeps the H-tree and its five taps as drawn, and changes only the spine's
+side:
+
+* The spine branch feeds two taps. The band's tap stands 24 um west of the
+  branch buffer and drives the registers of the north band. The body's tap
+  stands at the middle of the body's registers, 24 um east of their
+  centroid, and is reached by a TopMetal1 drop from the branch's track. An
+  antenna diode beside the body tap, with a via stack from the drop onto
+  its pin, takes the drop's charge while TopMetal1 is etched (section 12).
+  Every other sink, the lockup latches included, hangs on the body's tap.
+* Each tap's tree is built with clusters of 8, the library's fanout limit
+  for clock nets, so it is shallow and lands early.
+* A delay chain between each tap and its tree brings it to the partitions'
+  mean register arrival at the slow corner. The chain's last buffer
+  (``sg13g2_buf_16``, ``_8`` or ``_4``) drives the tree's first level and
+  sets steps of 40 to 120 ps; up to three buffers ahead of it
+  (``sg13g2_buf_2``, ``_4`` or ``_16``), each driving one input, fill in
+  between in steps of about 30 ps. The clock-tree stage builds and times
+  each chain of that set, and keeps the one that lands nearest, once before
+  hold repair and once after it.
+* The target is the partitions' mean register arrival: the latency that
+  the partition's slow view gives at its clock pin, plus the difference
+  between the partition's mean register arrival and that latency, 0.105 ns
+  when the partition is timed alone with its own extraction.
+* The clock-tree stage's estimate of the spine's mean differs from routed
+  timing by 20 to 60 ps, so the top's route ECO stage sizes each
+  chain's buffers again from ``sg13g2_buf_2`` to ``_16`` on extracted
+  wires, keeping the chain's length and nets, and keeps a new set only where
+  it lands more than 5 ps nearer. In run r16 it changed the body tap's
+  chain from one ``sg13g2_buf_8`` (31 ps late) to one ``sg13g2_buf_16``
+  (10 ps early), and the band tap's from four ``sg13g2_buf_4`` (21 ps
+  late) to ``sg13g2_buf_2``, ``_4``, ``_4`` and ``_4`` (0 ps).
+
+The match is measured after routing in flat timing with both levels'
+extracted parasitics, which reports the lockup latches' clock arrivals on
+their own, since they are not edge-triggered. The following table gives
+the targets and the figures of run r16 at the slow corner.
+
+================================= =========== ============ ============
+Figure                            Target      Release 1.2  Release 1.3
+================================= =========== ============ ============
+Spine minus partitions, mean      <= 0.050 ns +0.140 ns    -0.002 ns
+Flat skew                         <= 0.350 ns 0.475 ns     0.270 ns
+Tap spread                        <= 100 ps   2 ps         3 ps
+Insertion delay                   <= 5.1 ns   2.204 ns     1.996 ns
+================================= =========== ============ ============
 
 7 Timing
 ========
@@ -300,10 +391,64 @@ freeze, as section 5.1 gives.
 Every flop is a muxed-D scan flop. Each partition has four chains and the
 spine four, so the top has 20 chains. Chains are stitched by location after
 global placement and balanced within 5% at each level: 658 or 659 flops in
-a partition chain and 1,028 in a spine chain. Shifting the longest chain
-at 25 MHz takes 41 us. In ``shift`` (``scan_en`` and
+a partition chain and 1,028 in a spine chain in releases 1.1 and 1.2.
+Shifting the longest chain at 25 MHz takes 41 us. Release 1.3 balances the
+chains across the levels (section 8.1). In ``shift`` (``scan_en`` and
 ``test_mode`` at 1), every clock gate is forced on, the reset synchronizers
 are bypassed and the SRAM memory enables are held low.
+
+8.1 Chains across levels in release 1.3
+---------------------------------------
+
+The partition's four chains are fixed by its layout (658, 658, 659 and 659
+flops in release 1.2), so release 1.3 balances the 20 chains at the top:
+each partition chain gets a segment of spine flops ahead of its partition,
+and the spine's four chains keep the rest. Of the spine's 4,112 scan flops,
+each partition copy takes 74, 74, 73 and 73 into its chains 0 to 3, so
+every partition chain holds 732 flops, and each spine chain 734. The mean
+over the 20 chains is 732.4 and the longest is within 0.22% of it, against
+5% (at most 769 flops), so a load takes 734 shift cycles where it took
+1,028: 29.4 us at the shift clock of 40 ns, against 41.1 us.
+
+The spine's stitch stage takes the segments from the south of the spine's
+body, nearest the strip that the runs follow: the west partitions' from its
+west half and the east partitions' from its east half, each half from the
+south up in serpentine columns of 40 um, the outer partition's first. The
+spine's south end is its result SRAM, so the segments' flops lie about 200
+um north of it. Each segment runs from the chain's input port buffer,
+which stays in the port row under the partition's pin, to the spine,
+through its flops, and back to an ``sg13g2_mux2`` on ``scan_en`` at the
+partition's scan input: in functional mode the partition's scan input
+takes the port as before, and in shift the segment.
+
+A segment passes from the spine's clock branch to its partition's, whose
+taps share only the H-tree's root. Each segment therefore ends in an
+active-low lockup latch, ``sg13g2_dllrq_1`` with its reset tied inactive,
+clocked by the launching side, the spine's body tap. The latch is open
+while the clock is low, so it passes the last spine flop's bit on the
+falling edge, half a cycle before the partition captures it, and holds it
+through the rising edge on which the spine launches the next bit. A latch
+on the partition's clock would give no hold protection, and the partition's
+``scan_out`` reserves no hold margin. The other crossings of the chains
+need no latch: the port into the segment's first flop is a port path, and
+the partition's ``scan_out`` goes to its port as in release 1.1, so release
+1.3 adds no partition-to-spine crossing.
+
+Two kinds of paths are new, and both are timed, with no exception, in the
+shift mode and in the functional mode's constraints, where scan paths are
+timed, as the sign-off configuration lists: the last spine flop into the
+latch, a full-cycle path on the spine's clock, and the latch through its run
+and the select into the partition's first scan flop, a half-cycle path from
+the falling edge. Shift-mode hold at each of the 16 crossings is read from
+the top's sign-off with its parasitics and the partitions' views
+(``make r13-crossings``), and from flat timing of both levels with their
+extraction. The chains' runs take repeaters in the south strip's spans
+(section 5.2).
+
+The scan shift simulation shifts a pattern through all 20 chains of the
+routed netlists, latches included, and compares each chain's length with
+the stitch record, and ``make r13-chains`` writes the chain description
+that test generation needs, with the latches in their place.
 
 9 Power
 =======
@@ -437,6 +582,14 @@ repairs instead every net over 85% of the cumulative-area limit, and
 routes again after each round, so that no net ends above a ratio of 170
 against 200 by the router's count. At the top this runs while the H-tree's
 nets are still special, so that the reroute leaves the trunk as drawn.
+
+The repair leaves the trunk alone, so the trunk is drawn to need none. In
+release 1.3 the spine's body tap is reached by a TopMetal1 drop that joins
+its driver only through TopMetal2, so while TopMetal1 is etched the drop
+hangs on the tap's gate alone: 92.4% of the limit by the router's count and
+184.8 in the kit's deck with diodes of 0.16 um2 or less not counted. An
+``sg13g2_antennanp`` in the row beside the tap, with its own via stack from
+the drop, takes that charge (run r16).
 
 13 Metal fix of release 1.2
 ===========================
