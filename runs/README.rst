@@ -27,6 +27,8 @@ r13    both         record         +1.042    0      +0.087   3,697    0    516,5
 r14    botda_fiber  sign-off       +0.630    0      +0.087   n/a      0    357,981   Metal fix: ``FORMAT`` register
 r14    botda        sign-off       +1.042    0      +0.087   n/a      0    516,563   Reassembled with the fix
 r15    both         release        +0.630    0      +0.087   n/a      0    357,981   Release 1.2, clean checkout
+r16    botda        sign-off       +0.687    0      +0.127   3,311    0    509,132   Release 1.3 top, record
+r16    both         release        +0.687    0      +0.127   3,311    0    509,132   Release 1.3, clean checkout
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
