@@ -25,7 +25,7 @@ lockup latches, section 5.2 the repeater spans of the chains' runs, section
 section 12 the diode under the body tap's drop. The design review, section
 5, lists the four decisions with their tests.
 
-This session changed the following on the layout of the working checkout
+Run r16 changed the following on the layout of the working checkout
 (commit 48bf01f), each found by reading a result:
 
 * The strict antenna deck read 184.8 against the target of 180, at (3,428.86,
@@ -55,8 +55,8 @@ This session changed the following on the layout of the working checkout
 All runs used four threads for layout. In the working checkout, ``make
 r13-final`` built the top from synthesis to GDS (about 12 minutes), then
 ``make r13-checks``, ``make r13-selftests``, ``make r13-targets``, ``make
-r13-equivalence``, ``make r13-pictures``, the strict antenna deck (``make
-r13-antenna``) and ``make r13-density``. ``signoff run
+r13-equivalence``, ``make r13-pictures``, the strict antenna deck (the
+command of ``make r13-antenna``) and ``make r13-density``. ``signoff run
 signoff/botda13.toml -j 8 --record`` ran alone on the top and wrote the
 configuration's rows in ``runs/signoff.csv`` (21.5 minutes)::
 
@@ -82,7 +82,9 @@ The release run of section 4 then built both levels from a clean clone.
 
 Release 1.2's figures come from its sign-off runs (r14 and r15) and, for
 flat timing, from ``make r13-selftests``, which times release 1.2's routed
-layouts with release 1.3's limits at the slow corner. Release 1.3's come
+layouts with release 1.3's limits at the slow corner, and from the same
+timing session run once by hand at the fast corner (report
+``build/botda13/checks/selftests/flat_release12_fast.txt``). Release 1.3's come
 from the runs above. Flat figures are the project's timing of both levels
 with their own extraction; sign-off figures are the top's, with the
 partition's views.
@@ -108,8 +110,9 @@ Top hold, slow (sign-off)           +0.371 ns                +0.429 ns
 Top setup, slow (sign-off)          +1.042 ns                +0.687 ns
 Flat setup / hold, functional,      +0.510 / +0.107 ns       +0.510 / +0.107 ns
 slow / fast
-Chain hops, hold, fast (flat),      not run this session     +0.503 ns (reserve 0.35)
+Chain hops, hold, fast (flat),      +0.387 ns                +0.503 ns (reserve 0.35)
 lowest of 8
+Flat skew, fast                     0.220 ns                 0.122 ns
 Shift hold per crossing, slow /     no crossing              see section 3.1
 fast
 Cell area (sign-off)                516,563 um2              509,132 um2
@@ -174,8 +177,9 @@ the spine's body tap, as the launching side's flops do.
 3.2 Antenna, extra DRC rules and density
 ----------------------------------------
 
-The strict antenna deck (``make r13-antenna``: the kit's deck with diodes
-of 0.16 um2 or less not counted) ran on the release's GDS in 34.6 minutes::
+The strict antenna deck (the kit's deck with diodes of 0.16 um2 or less not
+counted, run by the command of ``make r13-antenna`` on two pinned cores)
+ran on the release's GDS in 34.6 minutes::
 
     nets judged 7537461
     highest metal ratio 169.2 at (3844.94, 1064.94) against 200
@@ -184,7 +188,8 @@ of 0.16 um2 or less not counted) ran on the release's GDS in 34.6 minutes::
     PASS strict antenna botda
 
 Before the diode, the same deck read 184.8 at (3,428.86, 683.22), the body
-tap's drop (a run of the previous session on the layout of commit 48bf01f);
+tap's drop (an earlier run on the layout of commit 48bf01f, whose README
+gives it);
 the highest ratio now lies on an ordinary net, within the 85% margin of the
 router's repair, and below the target of 180.
 
@@ -286,8 +291,8 @@ one AND gate turned into an OR gate, and ended NOT-EQUIVALENT.
 * The equivalence proof of the 1.3 top runs with the control rule off, so
   glitches on clocks and resets and clock crossings go unchecked by it.
   Sign-off's own equiv and rtl checks passed on the same netlist.
-* Flat timing does not time the chain hops of release 1.2 in this session,
-  so the hop figure of release 1.2 is not given here.
+* Release 1.2's fast-corner flat figures come from a session run by hand,
+  which no make target repeats.
 * No automatic test pattern generation was run on the chain description;
   the scan shift simulation is the test of the chains.
 * Metal fill, the partition's reset repair buffers, the partition's +0.630
