@@ -85,7 +85,10 @@ TOP_EQUIVALENCE_VARIANT ?=
 TOP_EQUIVALENCE_JOB     ?= tools/eqcheck/botda$(TOP_EQUIVALENCE_VARIANT).yaml
 
 EQCHECK_RESULT_RAM = $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-EQCHECK_PARTITION  = build/botda_fiber/botda_fiber_slow.lib
+# The partition's view that the top's proof takes; a release names its own
+# by EQUIVALENCE_PARTITION.
+EQUIVALENCE_PARTITION ?= build/botda_fiber/botda_fiber_slow.lib
+EQCHECK_PARTITION  = $(EQUIVALENCE_PARTITION)
 EQCHECK_TOP_RTL    = $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv, \
                      $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda.json'))['files']))"))
 
