@@ -107,7 +107,7 @@ $(R13_DENSITY)/botda.txt: $(R13)/final.gds scripts/density.py $(DENSITY_DECK)
 r13-equivalence: r13-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top equivalence-top-fault \
 	  TOP_EQUIVALENCE_NETLIST=$(R13)/final.v TOP_EQUIVALENCE_STAGES=$(R13)/synth_stages \
-	  TOP_EQUIVALENCE_RUN=r13_final EQCHECK_PARTITION=$(ECO_FIBER)/botda_fiber_slow.lib \
+	  TOP_EQUIVALENCE_RUN=r13_final EQUIVALENCE_PARTITION=$(ECO_FIBER)/botda_fiber_slow.lib \
 	  TOP_EQUIVALENCE_VARIANT=13
 
 # ------------------------------------------------------------------------------
