@@ -408,8 +408,8 @@ timing, and from the latch into the partition about half a shift period.
 12.2 Clock
 ----------
 
-The H-tree and its five taps are as in releases 1.1 and 1.2. The spine
-branch now feeds two taps: ``clk_tap_band`` for the north band's registers
+The H-tree's trunk, branches and the partitions' four taps are as in
+releases 1.1 and 1.2. The spine branch now feeds two taps: ``clk_tap_band`` for the north band's registers
 and ``clk_tap_spine``, dropped on TopMetal1 to the middle of the spine's
 body, for the rest of the spine, the lockup latches included. Each has a
 delay chain that matches the spine to the partitions. The following table
@@ -490,12 +490,13 @@ TopMetal2   32.36%     30.07%       34.18%
 -------------
 
 ``make r13-handoff`` collects release 1.3's views into
-``build/botda13/handoff/``, in the layout of section 2: the merged GDS, the
-top's LEF, whose pins and outline are release 1.2's, and the partition's, Liberty of both levels at the slow, typical and fast corners,
+``build/botda13/handoff/``, in the layout of section 2: the merged GDS,
+the top's LEF, whose pins and outline are release 1.2's, and the
+partition's, Liberty of both levels at the slow, typical and fast corners,
 the routed netlists, sign-off's SPEF at each corner, the constraints of
-each level and mode, the H-tree's script and tap arrivals, the density
-notes, and ``test/scan_chains.txt``, the chain description of section
-12.1. Its manifest names release 1.3 and the commit. In run r16 it held 30
+each level and mode, release 1.3's H-tree script and tap arrivals, the
+density notes, and ``test/scan_chains.txt``, the chain description of
+section 12.1. Its manifest names release 1.3 and the commit. In run r16 it held 30
 files from the release run's clean clone (commit cdec69c), and its
 constraints read alone gave every slack within 63 ps of sign-off's (the
 partition's typical setup; the top's largest difference was 47 ps, shift

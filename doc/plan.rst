@@ -268,8 +268,8 @@ band and crosses the whole spine, and the spares and the reset tree made it
 deeper than the partitions'. In flat timing of release 1.2 with extracted
 parasitics at the slow corner its registers are clocked 0.140 ns after the
 partitions' on average, and the skew is 0.475 ns (run r16). Release 1.3
-keeps the H-tree and its five taps as drawn, and changes only the spine's
-side:
+keeps the H-tree's trunk, branches and the partitions' four taps as drawn,
+and changes only the spine's side:
 
 * The spine branch feeds two taps. The band's tap stands 24 um west of the
   branch buffer and drives the registers of the north band. The body's tap
