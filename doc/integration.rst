@@ -462,8 +462,8 @@ spine's body tap, whose TopMetal1 drop joins its driver only through
 TopMetal2, has an ``sg13g2_antennanp`` under the drop for that reason.
 The top's DRC with the kit's extra rules (``make r13-drc-extra``, the
 sign-off command's drc check with ``extra_rules`` on) ran 862 rules on the
-same GDS and found no marker, with the partitions and SRAMs as black boxes
-checked in their own runs (run r16).
+same GDS, alone on the machine, and found no marker, with the partitions
+and SRAMs as black boxes checked in their own runs (run r16).
 
 The kit's density deck ran as shipped on release 1.3's merged GDS (``make
 r13-density``, 58.6 minutes beside other runs), and the project's script

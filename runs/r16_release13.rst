@@ -199,14 +199,15 @@ GDS in 58.6 minutes beside other runs (``make r13-density``). As in release
 release 1.1's on every metal (integration notes, section 12.4).
 
 ``make r13-drc-extra`` ran the sign-off command's drc check with the kit's
-extra rules on release 1.3's GDS in 43.5 minutes, beside the hand-off
-build and a local CI run but beside no other DRC, with under 10 GB of the
-machine's 47 GB in use::
+extra rules on release 1.3's GDS twice. The first run, beside the hand-off
+build and a local CI run (under 10 GB of the machine's 47 GB in use), took
+43.5 minutes; the second ran alone on the machine and took 40.2 minutes.
+Both found nothing::
 
     gds/wires | 0 shapes of the database are missing from the GDS
     gds/cells | 0 cells differ between the GDS and the database
     deck | ran 862 KLayout rules; markers in .../botda13_drc_extra/drc
-    PASS  drc          3 of 3 items passed, 2599 s
+    PASS  drc          3 of 3 items passed, 2401 s
 
 The partition and the SRAMs are black boxes in that run. The partition's
 GDS is release 1.2's, whose extra-rule DRC ran clean in r14.
