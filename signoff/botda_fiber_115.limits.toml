@@ -1,0 +1,34 @@
+# Alappuzha-BOTDA fiber partition, placed four times: the 115 MHz speed grade
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000                      # twice the partition's 15,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.5                  # partition's share of the 3% per rail; the top holds the other 1.5%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.6957              # asynchronous reset bound, one functional period
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.6957                 # 115 MHz
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0                   # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "bench_updates_per_cycle"    # one read-modify-write every cycle of a window
+min = 1.0
+
+[[goal]]
+figure = "die_area_um2"               # the 105 MHz grade's outline, 1,450.08 x 1,202.04 um: either grade fits one floorplan
+max = 1743100
