@@ -360,9 +360,9 @@ TOP_VIEWS_SDC = $(TOP)/views/botda_views.sdc
 
 views-top: $(TOP)/botda.lef
 
-$(TOP)/botda.lef: $(TOP)/final.def constraints/botda.sdc flow/botda_fiber/views.tcl
+$(TOP)/botda.lef: $(TOP)/final.def $(TOP_SDC) flow/botda_fiber/views.tcl
 	@mkdir -p $(TOP)/views
-	grep -v set_driving_cell constraints/botda.sdc > $(TOP_VIEWS_SDC)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS_SDC)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP)/views) VIEW_CONSTRAINTS=$(TOP_VIEWS_SDC) \
 	    $(TOP_PIN) $(call layout_flow,$(TOP_CONFIG),run RUN_SCRIPT=flow/botda_fiber/views.tcl \
