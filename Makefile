@@ -157,11 +157,15 @@ $(FIBER)/spares.def: $(STAMPS)/spares.sha256
 	ODB_FILE=$(FIBER_RESULTS)/3_3_spares.odb DEF_FILE=$@ \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FLOW_HOME)/scripts/write_def.tcl,spares_def) > /dev/null
 
+# The reset tree's script, and the scripts that it reads, in that order. A
+# grade may give its own script ahead of the partition's.
+FIBER_RESET_TREE_TCL ?= $(FIBER_FLOW)/reset_tree.tcl
+
 $(eval $(call stamp,reset_tree,$(FIBER_RESULTS)/3_3_spares.odb $(FIBER_CONFIG) tools/tools.mk \
-  $(addprefix $(FIBER_FLOW)/,stage.tcl reset_tree.tcl),$(THREADS),$(FIBER)/spares.def))
+  $(FIBER_FLOW)/stage.tcl $(FIBER_RESET_TREE_TCL),$(THREADS),$(FIBER)/spares.def))
 
 $(FIBER)/reset_tree.def: $(STAMPS)/reset_tree.sha256
-	STAGE_INPUT=3_3_spares.odb STAGE_OUTPUT=3_3_reset_tree.odb STAGE_SCRIPT=$(FIBER_FLOW)/reset_tree.tcl \
+	STAGE_INPUT=3_3_spares.odb STAGE_OUTPUT=3_3_reset_tree.odb STAGE_SCRIPT=$(firstword $(FIBER_RESET_TREE_TCL)) \
 	  RESET_TREE_REPORT=$(abspath $(FIBER_REPORTS))/reset_tree.txt \
 	  $(FIBER_PIN) $(call layout_script,$(FIBER_CONFIG),$(FIBER_FLOW)/stage.tcl,reset_tree) \
 	  $(call logged,$(FIBER_LOGS)/reset_tree.log)
@@ -519,3 +523,4 @@ pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_pictu
 # settings of every section above, so it is included last.
 include eco/eco.mk
 include flow/botda13/release13.mk
+include flow/botda_115/release20.mk
