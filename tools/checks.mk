@@ -3,6 +3,10 @@
 # ------------------------------------------------------------------------------
 
 CHECKS      = build/checks
+
+# Each level's constraints; a speed grade names its own.
+CHECK_FIBER_SDC ?= constraints/botda_fiber.sdc
+CHECK_TOP_SDC   ?= constraints/botda.sdc
 CHECKS_CPUS ?= 8-10
 CHECKS_PIN   = taskset -c $(CHECKS_CPUS)
 
@@ -123,7 +127,7 @@ check-flat-timing: $(TOP_NETLIST) $(FIBER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow typ fast, \
-	  $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(corner)),$(FIBER_SPEF_$(corner)),$(FLAT_PARTITIONS),$(FLAT_TAP_PINS),constraints/botda.sdc,$(mode),$(corner),$(CHECKS)/flat/botda_$(mode)_$(corner).txt) || status=1;)) \
+	  $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(corner)),$(FIBER_SPEF_$(corner)),$(FLAT_PARTITIONS),$(FLAT_TAP_PINS),$(CHECK_TOP_SDC),$(mode),$(corner),$(CHECKS)/flat/botda_$(mode)_$(corner).txt) || status=1;)) \
 	tail -n 1 $(CHECKS)/flat/botda_*_*.txt; \
 	exit $$status
 
@@ -132,7 +136,7 @@ check-flat-fiber: $(FIBER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  $(call flat_session,botda_fiber,$(FIBER_NETLIST),$(FIBER_SPEF_$(corner)),,,,constraints/botda_fiber.sdc,$(mode),$(corner),$(CHECKS)/flat/botda_fiber_$(mode)_$(corner).txt) || status=1;)) \
+	  $(call flat_session,botda_fiber,$(FIBER_NETLIST),$(FIBER_SPEF_$(corner)),,,,$(CHECK_FIBER_SDC),$(mode),$(corner),$(CHECKS)/flat/botda_fiber_$(mode)_$(corner).txt) || status=1;)) \
 	tail -n 1 $(CHECKS)/flat/botda_fiber_*.txt; \
 	exit $$status
 
@@ -153,12 +157,12 @@ reset-report: $(TOP_NETLIST) $(FIBER_NETLIST)
 	@status=0; \
 	$(foreach corner,slow fast, \
 	  RESET_SOURCES="$(RESET_FIBER)" FLAT_TOP=botda_fiber FLAT_NETLISTS="$(FIBER_NETLIST)" \
-	    FLAT_SPEF=$(FIBER_SPEF_$(corner)) FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func \
+	    FLAT_SPEF=$(FIBER_SPEF_$(corner)) FLAT_SDC=$(CHECK_FIBER_SDC) SIGNOFF_MODE=func \
 	    FLAT_CORNER=$(corner) FLAT_LIBERTY="$(LIBS_$(corner))" FLAT_REPORT=$(RESET)/botda_fiber_$(corner).txt \
 	    $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(RESET)/botda_fiber_$(corner).log 2>&1 || status=1; \
 	  RESET_SOURCES="$(RESET_TOP)" FLAT_TOP=botda FLAT_NETLISTS="$(TOP_NETLIST) $(FIBER_NETLIST)" \
 	    FLAT_SPEF=$(TOP_SPEF_$(corner)) FLAT_PARTITION_SPEF=$(FIBER_SPEF_$(corner)) \
-	    FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=constraints/botda.sdc SIGNOFF_MODE=func \
+	    FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=$(CHECK_TOP_SDC) SIGNOFF_MODE=func \
 	    FLAT_CORNER=$(corner) FLAT_LIBERTY="$(LIBS_$(corner))" FLAT_REPORT=$(RESET)/botda_$(corner).txt \
 	    $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(RESET)/botda_$(corner).log 2>&1 || status=1;) \
 	cat $(RESET)/botda_fiber_slow.txt $(RESET)/botda_fiber_fast.txt $(RESET)/botda_slow.txt $(RESET)/botda_fast.txt; \
@@ -179,7 +183,7 @@ TOP_IR              ?= build/signoff/botda/ir
 $(FIBER_GRID)/VDD.voltage.csv: $(FIBER_FINAL_DEF)
 	@mkdir -p $(@D)
 	SIGNOFF_MODE=func LEF_FILES="$(FIBER_LEFS_ALL)" LIB_FILES="$(LIBS_typ)" \
-	  DEF_FILE=$< SDC_FILE=constraints/botda_fiber.sdc GRID_DIR=$(@D) GRID_NETS="VDD VSS" \
+	  DEF_FILE=$< SDC_FILE=$(CHECK_FIBER_SDC) GRID_DIR=$(@D) GRID_NETS="VDD VSS" \
 	  SPEF_FILE=$(FIBER_FINAL_SPEF) \
 	  $(CHECKS_PIN) openroad -no_init -no_splash -threads 3 -exit scripts/power_grid.tcl > $(@D)/power_grid.log 2>&1 \
 	  || { tail -n 20 $(@D)/power_grid.log; exit 1; }
@@ -232,12 +236,12 @@ check-selftests: $(FIBER_NETLIST)
 	  --basetemp=$(CHECKS)/selftests/pytest tests/test_check_targets.py tests/scan/test_scan_shift.py \
 	  tests/xcheck/test_xcheck.py
 	FLAT_TOP=botda_fiber FLAT_NETLISTS=$(FIBER_NETLIST) FLAT_SPEF=$(CHECKS)/selftests/absent.spef \
-	  FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_LIBERTY="$(LIBS_slow)" \
+	  FLAT_SDC=$(CHECK_FIBER_SDC) SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_LIBERTY="$(LIBS_slow)" \
 	  FLAT_REPORT=$(CHECKS)/selftests/flat_missing_spef.txt $(CHECKS_PIN) $(TIMER) scripts/flat_timing.tcl \
 	  > $(CHECKS)/selftests/flat_missing_spef.log 2>&1; \
 	  status=$$?; tail -n 2 $(CHECKS)/selftests/flat_missing_spef.txt; test $$status -eq 2 && \
 	RESET_SOURCES="u_absent.stage2_q*" FLAT_TOP=botda_fiber FLAT_NETLISTS=$(FIBER_NETLIST) \
-	  FLAT_SPEF=$(FIBER_SPEF_slow) FLAT_SDC=constraints/botda_fiber.sdc SIGNOFF_MODE=func FLAT_CORNER=slow \
+	  FLAT_SPEF=$(FIBER_SPEF_slow) FLAT_SDC=$(CHECK_FIBER_SDC) SIGNOFF_MODE=func FLAT_CORNER=slow \
 	  FLAT_LIBERTY="$(LIBS_slow)" FLAT_REPORT=$(CHECKS)/selftests/reset_absent_source.txt \
 	  $(CHECKS_PIN) $(TIMER) scripts/reset_timing.tcl > $(CHECKS)/selftests/reset_absent_source.log 2>&1; \
 	  status=$$?; tail -n 2 $(CHECKS)/selftests/reset_absent_source.txt; test $$status -eq 1

@@ -89,8 +89,11 @@ EQCHECK_RESULT_RAM = $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_b
 # by EQUIVALENCE_PARTITION.
 EQUIVALENCE_PARTITION ?= build/botda_fiber/botda_fiber_slow.lib
 EQCHECK_PARTITION  = $(EQUIVALENCE_PARTITION)
-EQCHECK_TOP_RTL    = $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv, \
-                     $(shell python3 -c "import json; print(' '.join(json.load(open('designs/botda.json'))['files']))"))
+# The top's design description; a speed grade names its own.
+EQUIVALENCE_TOP_DESIGN ?= designs/botda.json
+EQCHECK_TOP_RTL    = $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv rtl/grade115/fiber_% \
+                     rtl/grade115/botda_fiber.sv, \
+                     $(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIVALENCE_TOP_DESIGN)'))['files']))"))
 
 .PHONY: equivalence-top equivalence-top-fault
 equivalence-top:
