@@ -241,6 +241,13 @@ foreach index {0 1 2 3} {
   set tap($index) [place_buffer clk_tap_fiber$index tap $bottom_row $tap_x($index) A]
 }
 set tap(band)  [place_buffer clk_tap_band tap $bottom_row [expr {$tap_x(spine) - [dbu 24]}] A]
+# The body tap's drop also keeps clear of the spine branch's other drops,
+# whose TopVia2 pads are 1.9 um wide: a drop that lands 2.45 um from the
+# branch buffer's broke TopMetal1 spacing.
+foreach {inst pin} [list $branch(spine) X $tap(band) A] {
+  set x [lindex [pin_point $inst $pin] 0]
+  lappend straps [list [expr {$x - [dbu 1.08]}] [expr {$x + [dbu 1.08]}]]
+}
 set tap(spine) [place_buffer clk_tap_spine tap $body_row $tap_x(body) A]
 
 # The body tap's TopMetal1 drop joins its driver only through TopMetal2, so
