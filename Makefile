@@ -395,11 +395,13 @@ $(CI)/botda/synth.v: $(CI_TOP_RTL) constraints/botda.sdc tools/synth.tcl tools/t
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-# make signoff builds and signs off the newest release, 1.3 (release13.mk).
-# Release 1.1 is signoff-r11, and release 1.2 eco-signoff (eco.mk).
+# make signoff builds and signs off the newest release of each speed grade:
+# 1.3 at 105 MHz (release13.mk) and 2.0 at 115 MHz (release20.mk). Release
+# 1.1 is signoff-r11, and release 1.2 eco-signoff (eco.mk).
 .PHONY: signoff signoff-r11 signoff-fiber signoff-top
 
 signoff: r13-signoff
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-signoff
 
 signoff-r11: signoff-fiber signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
@@ -523,4 +525,8 @@ pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_pictu
 # settings of every section above, so it is included last.
 include eco/eco.mk
 include flow/botda13/release13.mk
+
+# ------------------------------------------------------------------------------
+# Release 2.0, the 115 MHz grade
+# ------------------------------------------------------------------------------
 include flow/botda_115/release20.mk

@@ -80,8 +80,9 @@ set chain_outputs [get_ports {
 
 # A hop needs 0.35 ns of hold for the clock branches that the two partitions
 # do not share. The sender holds its output 0.25 ns past its clock and the
-# receiver takes data 0.10 ns early. At 8.6957 ns the two sides' maxima of
-# 4.45 ns add to the period and 0.2 ns for the top's wire between the pins.
+# receiver takes data 0.10 ns early. At 8.6957 ns a maximum of 4.45 ns
+# leaves each side 3.95 ns for its pin paths, and a hop 0.10 ns besides its
+# wire, OCV and tap spread.
 set_input_delay  {*}$outside -max  4.45 $chain_inputs
 set_input_delay  {*}$outside -min -0.10 $chain_inputs
 set_output_delay {*}$outside -max  4.45 $chain_outputs

@@ -8,7 +8,8 @@ Alappuzha-BOTDA interface specification
 Alappuzha-BOTDA channelizes the probe signal of four fibers into eight tones,
 accumulates the power of every tone in every range bin over a window of shots,
 and fits a Lorentzian gain curve to each bin. It has one clock (``clk``,
-105 MHz, period 9.5238 ns) and one active-low reset (``rst_n``). Each fiber is
+105 MHz, period 9.5238 ns, or 115 MHz, period 8.6957 ns, in the 115 MHz
+grade of section 9) and one active-low reset (``rst_n``). Each fiber is
 handled by a copy of the partition ``botda_fiber``. The shared logic of the
 spine (``botda_spine``) parses configuration packets, drains the partitions,
 fits and streams the results.
@@ -28,7 +29,7 @@ The following table lists the ports of the top level. ``N`` is 0 to 3.
 ================== ===== ====== ============================================
 Port               Width Dir    Function
 ================== ===== ====== ============================================
-clk                1     in     Clock, 105 MHz
+clk                1     in     Clock, 105 MHz (115 MHz grade: 115 MHz)
 rst_n              1     in     Reset, active low, asynchronous assertion
 adcN_sample        12    in     Probe sample of fiber N, signed, one a cycle
 adcN_trigger       1     in     Pump-pulse trigger of fiber N
@@ -675,3 +676,33 @@ Own drain flit and forwarded flit               Own drain flit first
 Several drain commands before a window closes   Act as one
 Output back-pressure                            Stalls back to the drain
 =============================================== ===========================
+
+9 Speed grades
+==============
+
+The block is built in two speed grades with the same function, ports, pin
+shapes, pin order and outlines, so that either drops into one chip
+floorplan. Release 1.3 is the 105 MHz grade and release 2.0 the 115 MHz
+grade. The function is counted in cycles in both, so a shot is 4,096 cycles
+and a bin 8 samples, and the four banks hold exactly 4,096 sums. The
+following table gives what the clock changes in fiber terms, at the
+requirements' conversion of 7.6 m for the 76.2 ns of a bin at 105 MHz
+(about 0.1 m of fiber for each ns of round trip).
+
+============================ ================== ==================
+Figure                       105 MHz grade      115 MHz grade
+============================ ================== ==================
+Clock period                 9.5238 ns          8.6957 ns
+Shot of 4,096 cycles         39.0 us            35.6 us
+Fiber covered by a shot      3.9 km             3.56 km
+Range bin of 8 samples       76.2 ns, 7.6 m     69.6 ns, 7.0 m
+Bins per shot, at most       512                512
+Fit cycles per bin, at most  8                  8
+Drain latency (section 5.3)  6 cycles           6 cycles
+Scan shift clock             25 MHz             25 MHz
+============================ ================== ==================
+
+Fiber beyond 3.56 km is not covered by the 115 MHz grade. The neighbours'
+port delays (3.8 ns on the ADC bus and trigger, 4.8 ns on the streams) are
+the same in nanoseconds in both grades, so the 115 MHz grade leaves the
+block less of each period at its ports.

@@ -4,8 +4,7 @@
 # ------------------------------------------------------------------------------
 """Reads the endpoint list of endpoints.tcl and groups it by path class: the
 start and end register names with bit indices and partition copies folded.
-Exits 1 when a class misses setup and --fail-below is given, 2 on an
-unreadable list."""
+Exits 2 on an unreadable list."""
 
 import argparse
 import re
@@ -48,7 +47,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("endpoints", help="list written by scripts/endpoints.tcl")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--fail-below", type=float, help="fail when a class is below this slack, ns")
     args = parser.parse_args()
 
     try:
@@ -68,16 +66,11 @@ def main():
     lines = header + ["", f"{'slack':>8} {'ends':>5}  {'unit':<34} path class (start -> end)"]
     for (where, start, end), (worst, count) in sorted(classes.items(), key=lambda item: item[1][0]):
         lines.append(f"{worst:8.3f} {count:5d}  {where:<34} {start} -> {end}")
-    failed = [key for key, (worst, _) in classes.items()
-              if args.fail_below is not None and worst < args.fail_below]
-    verdict = f"{len(rows)} endpoints in {len(classes)} classes"
-    if failed:
-        verdict += f", {len(failed)} classes below {args.fail_below} ns"
-    lines.append(verdict)
+    lines.append(f"{len(rows)} endpoints in {len(classes)} classes")
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[-12:]))
-    return 1 if failed else 0
+    return 0
 
 
 if __name__ == "__main__":

@@ -41,8 +41,9 @@ sdc  = ["constraints/botda_fiber_115.sdc"]
 # One set for all four placements, counted from the partition's mean clock
 # arrival. The ADC budget is the top's 3.8 ns plus 0.7 ns of wiring to the
 # partition, as in the 105 MHz grade, since both are the neighbours' own
-# delays. A chain hop's two maxima of 4.45 ns add to the period of 8.6957 ns
-# and 0.2 ns for the top's wire between the pins. The negative minimum delays
+# delays. A chain maximum of 4.45 ns leaves each side 3.95 ns for its pin
+# paths at 8.6957 ns, and a hop 0.10 ns besides its wire, OCV and tap
+# spread. The negative minimum delays
 # reserve hold margin for chain hops between clock branches that share only
 # the root.
 [[timing.port]]

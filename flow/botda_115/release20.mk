@@ -81,3 +81,182 @@ $(G115_TOP)/fiber_clock.txt: $(G115_FIBER)/final.v $(G115_FIBER)/reports/final_f
 
 endif
 endif
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Both levels with their own configurations. The partition's frozen check
+# starts from release 1.2's partition and the top's from release 1.3's top,
+# so those are built first.
+.PHONY: g115-signoff g115-signoff-fiber g115-signoff-top g115-antenna g115-drc-extra g115-density \
+        g115-equivalence g115-handoff g115-pictures
+
+g115-signoff: g115-signoff-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes
+
+g115-signoff-fiber: eco-final-fiber eco-source
+	$(G115_FIBER_MAKE) final-fiber
+	signoff run signoff/botda_fiber_115.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+g115-signoff-top: g115-signoff-fiber r13-final g115-final
+	signoff run signoff/botda_115.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------------------
+# Antenna, extra rules, density and equivalence
+# ------------------------------------------------------------------------------
+g115-antenna: g115-final
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(G115_FIBER)/final.gds \
+	  --top botda_fiber --out $(G115_FIBER)/antenna
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(G115_TOP)/final.gds \
+	  --top botda --out $(G115_TOP)/antenna
+
+# The kit's extra rules on the top's GDS, in a run of its own. The
+# partition's sign-off runs them in its own run.
+G115_DRC_EXTRA = build/signoff/botda_115_drc_extra
+
+g115-drc-extra: g115-final
+	@mkdir -p $(G115_TOP)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/botda_115.toml > $(G115_TOP)/drc_extra/botda_115.toml
+	grep -q '^extra_rules = true$$' $(G115_TOP)/drc_extra/botda_115.toml
+	signoff run $(G115_TOP)/drc_extra/botda_115.toml --only drc --out $(G115_DRC_EXTRA) -j $(DRC_EXTRA_CORES)
+
+# The kit's density deck on each level's GDS
+G115_DENSITY = $(G115)/density
+
+g115-density: $(G115_DENSITY)/botda.txt $(G115_DENSITY)/botda_fiber.txt
+
+$(G115_DENSITY)/botda.txt: $(G115_TOP)/final.gds
+$(G115_DENSITY)/botda_fiber.txt: $(G115_FIBER)/final.gds
+
+$(G115_DENSITY)/%.txt: scripts/density.py $(DENSITY_DECK)
+	@mkdir -p $(@D)
+	rm -f $@ $(G115_DENSITY)/$*.lyrdb $(G115_DENSITY)/$*.log
+	cp $(filter %.gds,$^) $(G115_DENSITY)/$*.gds
+	taskset -c $(DENSITY_CPUS) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(G115_DENSITY)/$*.gds) \
+	  -rd topcell=$* -rd report=$(abspath $(G115_DENSITY)/$*.lyrdb) -rd log=$(abspath $(G115_DENSITY)/$*.log) \
+	  -rd threads=2 -rd run_mode=deep -rd precheck_drc=false -rd density_sanity=false > /dev/null
+	taskset -c $(DENSITY_CPUS) python3 scripts/density.py $(G115_DENSITY)/$*.gds --top $* \
+	  --report $(G115_DENSITY)/$*.lyrdb --out $@.new
+	mv $@.new $@
+
+# Each level's routed netlist against its RTL; the top with the grade's
+# partition view, and with one seeded fault that must fail
+g115-equivalence: g115-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_DESIGN=designs/botda_fiber_115.json EQUIVALENCE_NETLIST=$(G115_FIBER)/final.v \
+	  EQUIVALENCE_STAGES=$(G115_FIBER)/synth_stages EQUIVALENCE_RUN=g115_final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top equivalence-top-fault \
+	  TOP_EQUIVALENCE_NETLIST=$(G115_TOP)/final.v TOP_EQUIVALENCE_STAGES=$(G115_TOP)/synth_stages \
+	  TOP_EQUIVALENCE_RUN=g115_final EQUIVALENCE_PARTITION=$(G115_FIBER)/botda_fiber_slow.lib \
+	  EQUIVALENCE_TOP_DESIGN=designs/botda_115.json TOP_EQUIVALENCE_VARIANT=13
+
+include flow/botda_115/checks20.mk
+
+# ------------------------------------------------------------------------------
+# Path classes at the grade's period
+# ------------------------------------------------------------------------------
+# Every endpoint within ENDPOINT_BOUND ns of a setup miss, grouped by unit and
+# path class. g115-baseline times release 1.3's routed layouts flat at
+# 8.6957 ns, the list that decided the grade's RTL changes; g115-classes
+# times the grade's own.
+ENDPOINT_BOUND ?= 0.5
+ENDPOINT_WATCH  = u_spine.u_fitter.u_solver.u_ratio.remainder_q*
+G115_CLASSES    = $(G115)/classes
+
+# $(call endpoint_classes,NETLISTS,TOP_SPEF,PARTITION_SPEF,NAME)
+endpoint_classes = FLAT_TOP=botda FLAT_NETLISTS="$(1)" FLAT_SPEF=$(2) FLAT_PARTITION_SPEF=$(3) \
+                   FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=constraints/botda_115.sdc SIGNOFF_MODE=func \
+                   FLAT_CORNER=slow FLAT_LIBERTY="$(LIBS_slow)" ENDPOINT_SLACK_MAX=$(ENDPOINT_BOUND) \
+                   ENDPOINT_WATCH="$(ENDPOINT_WATCH)" \
+                   ENDPOINT_LIST=$(G115_CLASSES)/$(4)_endpoints.txt \
+                   $(CHECKS_PIN) $(TIMER) scripts/endpoints.tcl > $(G115_CLASSES)/$(4).log 2>&1 \
+                   || { tail -n 5 $(G115_CLASSES)/$(4).log; exit 1; }; \
+                   python3 scripts/path_classes.py $(G115_CLASSES)/$(4)_endpoints.txt \
+                   --report $(G115_CLASSES)/$(4)_classes.txt
+
+.PHONY: g115-baseline g115-classes
+
+g115-baseline:
+	$(R13_CHECK_MAKE) $(R13_CHECKS)/netlists/botda_final.v $(R13_CHECKS)/netlists/botda_fiber_final.v
+	@mkdir -p $(G115_CLASSES)
+	$(call endpoint_classes,$(R13_CHECKS)/netlists/botda_final.v $(R13_CHECKS)/netlists/botda_fiber_final.v,$(R13)/reports/final_func_slow.spef,$(R13_FIBER)/reports/final_func_slow.spef,release13)
+
+g115-classes: g115-checks
+	@mkdir -p $(G115_CLASSES)
+	$(call endpoint_classes,$(G115_CHECKS)/netlists/botda_final.v $(G115_CHECKS)/netlists/botda_fiber_final.v,$(G115_TOP)/reports/final_func_slow.spef,$(G115_FIBER)/reports/final_func_slow.spef,release20)
+
+# ------------------------------------------------------------------------------
+# SRAM read floor
+# ------------------------------------------------------------------------------
+# The slow corner's access of both SRAMs with the scan flop's setup, OCV and
+# uncertainty, against the grade's period (doc/plan.rst takes the figures)
+G115_SRAM_LIBS = $(CHECK_SRAMS)/lib/$(SUM_RAM)_slow_1p08V_125C.lib:$(SUM_RAM):A_DOUT.* \
+                 $(CHECK_SRAMS)/lib/$(RESULT_RAM)_slow_1p08V_125C.lib:$(RESULT_RAM):A_DOUT.*
+
+.PHONY: g115-sram-floor
+
+g115-sram-floor:
+	@mkdir -p $(G115)
+	python3 scripts/sram_floor.py $(addprefix --sram ,$(G115_SRAM_LIBS)) \
+	  --flop $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:sg13g2_sdfrbpq_1:D \
+	  --period 8.6957 --report $(G115)/sram_floor.txt
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The grade's levels as release 1.1's: benches, mutants and coverage, the
+# partition's flow to global placement with its equivalence, early and
+# floorplan checks, the top's early check on a flat synthesis, and the
+# grade's own proofs and checks with their faulty inputs.
+CI_STEPS += g115-configs g115-signoff-fiber g115-signoff-top g115-flow g115-early-top
+
+G115_CI = $(CI)/g115
+
+.PHONY: $(addprefix ci-,g115-configs g115-signoff-fiber g115-signoff-top g115-flow g115-early-top)
+
+# The grade's proofs and checks on faulty inputs (tests/test_ratio_divider.py,
+# test_drain_latency.py, test_grade_reports.py) run with the other tests in
+# ci-tests.
+ci-g115-configs:
+	signoff validate signoff/botda_fiber_115.toml
+	signoff validate signoff/botda_115.toml
+
+ci-g115-signoff-fiber: $(ECO_SRC)/applied
+	signoff run signoff/botda_fiber_115.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(G115_CI)/signoff_fiber
+
+ci-g115-signoff-top: $(ECO_SRC)/applied
+	signoff run signoff/botda_115.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(G115_CI)/signoff_top
+
+ci-g115-flow:
+	$(G115_FIBER_MAKE) global-place-fiber $(G115_FIBER)/global_place.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_DESIGN=designs/botda_fiber_115.json EQUIVALENCE_NETLIST=$(G115_FIBER)/global_place.v \
+	  EQUIVALENCE_STAGES=$(G115_FIBER)/synth_stages EQUIVALENCE_RUN=g115_global_place
+	signoff run signoff/botda_fiber_115.toml --early $(G115_FIBER)/global_place.def --out $(G115_CI)/early_fiber
+	python3 scripts/check_floorplan.py --def $(G115_FIBER)/global_place.def --config $(G115_FIBER_FLOW)/config.mk \
+	  --report $(G115_FIBER)/reports/floorplan_check.txt
+
+ci-g115-early-top: $(G115_CI)/botda/synth.v
+	signoff run signoff/botda_115.toml --early $< --out $(G115_CI)/early_top
+
+# The grade's top synthesized flat, with the partitions' RTL in place of
+# their views
+G115_CI_TOP_RTL = $(call design_files,designs/botda_115.json)
+
+$(G115_CI)/botda/synth.v: $(G115_CI_TOP_RTL) constraints/botda_115.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(G115_CI)/botda/reports
+	DESIGN_NAME=botda \
+	VERILOG_FILES="$(G115_CI_TOP_RTL)" \
+	SDC_FILE=constraints/botda_115.sdc \
+	SLOW_LIB_FILES="$(CI_TOP_LIBS)" \
+	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	PLATFORM_DIR=$(KIT_DIR) \
+	SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(G115_CI)/botda/reports \
+	SYNTH_STAGES=$(G115_CI)/botda/synth_stages \
+	NUM_CORES=$(THREADS) \
+	$(SYNTHESIZE) $(call logged,$(G115_CI)/botda/synth.log)
