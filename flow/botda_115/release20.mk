@@ -208,16 +208,17 @@ g115-sram-floor:
 # partition's flow to global placement with its equivalence, early and
 # floorplan checks, the top's early check on a flat synthesis, and the
 # grade's own proofs and checks with their faulty inputs.
-CI_STEPS += g115-configs g115-signoff-fiber g115-signoff-top g115-flow g115-early-top
+CI_STEPS += g115-fitter g115-signoff-fiber g115-signoff-top g115-flow g115-early-top
 
 G115_CI = $(CI)/g115
 
-.PHONY: $(addprefix ci-,g115-configs g115-signoff-fiber g115-signoff-top g115-flow g115-early-top)
+.PHONY: $(addprefix ci-,g115-fitter g115-signoff-fiber g115-signoff-top g115-flow g115-early-top)
 
-# The grade's proofs and checks on faulty inputs (tests/test_ratio_divider.py,
+# The fitter's bench on the grade's units, and both configurations read. The
+# grade's proofs and checks on faulty inputs (tests/test_ratio_divider.py,
 # test_drain_latency.py, test_grade_reports.py) run with the other tests in
 # ci-tests.
-ci-g115-configs:
+ci-g115-fitter: g115-fitter-bench
 	signoff validate signoff/botda_fiber_115.toml
 	signoff validate signoff/botda_115.toml
 
@@ -260,3 +261,30 @@ $(G115_CI)/botda/synth.v: $(G115_CI_TOP_RTL) constraints/botda_115.sdc tools/syn
 	SYNTH_STAGES=$(G115_CI)/botda/synth_stages \
 	NUM_CORES=$(THREADS) \
 	$(SYNTHESIZE) $(call logged,$(G115_CI)/botda/synth.log)
+
+# ------------------------------------------------------------------------------
+# Fitter bench
+# ------------------------------------------------------------------------------
+# The fitter's own bench (tests/fitter) on the grade's fitter units, and on
+# a copy whose ratio divider forms one multiple wrongly, which must fail.
+G115_FITTER       = $(G115)/fitter_bench
+G115_FITTER_UNITS = rtl/botda_clock_gate.sv $(filter rtl/spine_fitter% rtl/grade115/spine_fitter%, \
+                    $(call design_files,designs/botda_115.json))
+G115_CELL_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+fitter_simulate   = $(subst {seed},1,$(subst {top},spine_fitter_tb,$(subst {files},$(1),$(RTL_SIMULATE))))
+
+.PHONY: g115-fitter-bench
+
+g115-fitter-bench:
+	@mkdir -p $(G115_FITTER)
+	{ echo +define+FUNCTIONAL; echo -v $(G115_CELL_MODELS)/sg13g2_udp.v; echo -v $(G115_CELL_MODELS)/sg13g2_stdcell.v; \
+	  for file in $(G115_FITTER_UNITS) tests/fitter/spine_fitter_tb.sv; do echo $$file; done; } > $(G115_FITTER)/grade.f
+	sed 's/(single_in << 2) + single_in/(single_in << 2) | single_in/' rtl/grade115/spine_fitter_ratio.sv \
+	  > $(G115_FITTER)/spine_fitter_ratio_broken.sv
+	! cmp -s rtl/grade115/spine_fitter_ratio.sv $(G115_FITTER)/spine_fitter_ratio_broken.sv
+	sed 's|^rtl/grade115/spine_fitter_ratio.sv$$|$(G115_FITTER)/spine_fitter_ratio_broken.sv|' $(G115_FITTER)/grade.f \
+	  > $(G115_FITTER)/broken.f
+	$(call fitter_simulate,$(G115_FITTER)/grade.f) > $(G115_FITTER)/grade.log 2>&1 || { tail -n 5 $(G115_FITTER)/grade.log; exit 1; }
+	tail -n 3 $(G115_FITTER)/grade.log
+	! $(call fitter_simulate,$(G115_FITTER)/broken.f) > $(G115_FITTER)/broken.log 2>&1
+	grep -h "passed" $(G115_FITTER)/broken.log | tail -n 1
