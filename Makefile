@@ -196,8 +196,10 @@ $(FIBER)/place.def: $(STAMPS)/place.sha256
 # ------------------------------------------------------------------------------
 # Clock tree and repair on the tree
 # ------------------------------------------------------------------------------
+# A grade names the scripts of its own hook in FIBER_CTS_EXTRA.
+FIBER_CTS_EXTRA ?=
 CTS_INPUTS = $(FIBER_RESULTS)/3_place.odb $(FIBER_RESULTS)/3_place.sdc $(FIBER_SDC) \
-             $(FIBER_CONFIG) tools/tools.mk $(addprefix $(FIBER_FLOW)/,post_cts.tcl report.tcl)
+             $(FIBER_CONFIG) tools/tools.mk $(addprefix $(FIBER_FLOW)/,post_cts.tcl report.tcl) $(FIBER_CTS_EXTRA)
 
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(THREADS),$(FIBER)/place.def))
 

@@ -17,3 +17,14 @@ export SYNTH_NETLIST_FILES = build/g115/botda/synth.v
 # chain record
 export FIBER_CLOCK_REPORT    = build/g115/botda/fiber_clock.txt
 export SCAN_PARTITION_CHAINS = build/g115/botda_fiber/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Only the two 33 um channels beside the north SRAM carry vertical wire
+# between the spine's body and the north band, since the SRAM blocks Metal2
+# and Metal4. At release 1.3's density of 0.68 the grade's timing pulled
+# 3,780 cells into the band's stretch (3,392 in release 1.3), and the global
+# route overflowed in the channels. A denser target keeps more of the
+# spine's logic in its body.
+export PLACE_DENSITY = 0.72

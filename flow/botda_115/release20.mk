@@ -20,7 +20,8 @@ G115_FIBER_RTL  = $(call design_files,designs/botda_fiber_115.json)
 G115_FIBER_VARS = FIBER=$(G115_FIBER) FIBER_CONFIG=$(G115_FIBER_FLOW)/config.mk \
                   FIBER_SDC=constraints/botda_fiber_115.sdc FIBER_RTL="$(G115_FIBER_RTL)" \
                   RUNS=$(G115)/runs.txt \
-                  FIBER_RESET_TREE_TCL="$(G115_FIBER_FLOW)/reset_tree.tcl $(FIBER_FLOW)/reset_tree.tcl"
+                  FIBER_RESET_TREE_TCL="$(G115_FIBER_FLOW)/reset_tree.tcl $(FIBER_FLOW)/reset_tree.tcl" \
+                  FIBER_CTS_EXTRA="$(addprefix $(G115_FIBER_FLOW)/,post_cts.tcl port_buffers.tcl)"
 
 G115_FIBER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(G115_FIBER_VARS)
 
@@ -149,6 +150,30 @@ g115-equivalence: g115-final
 	  TOP_EQUIVALENCE_NETLIST=$(G115_TOP)/final.v TOP_EQUIVALENCE_STAGES=$(G115_TOP)/synth_stages \
 	  TOP_EQUIVALENCE_RUN=g115_final EQUIVALENCE_PARTITION=$(G115_FIBER)/botda_fiber_slow.lib \
 	  EQUIVALENCE_TOP_DESIGN=designs/botda_115.json TOP_EQUIVALENCE_VARIANT=13
+
+# ------------------------------------------------------------------------------
+# Hand-off and pictures
+# ------------------------------------------------------------------------------
+G115_SIGNOFF_REPORTS = build/signoff/botda_fiber_115/report.json build/signoff/botda_115/report.json
+
+g115-handoff: g115-drain g115-density
+	@for report in $(G115_SIGNOFF_REPORTS); do \
+	  test -f $$report || { echo "g115-handoff: no sign-off report $$report (make g115-signoff)"; exit 1; }; \
+	done
+	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 2.0 --timer "$(TIMER)" \
+	  --out $(G115)/handoff --work $(G115)/handoff_work build
+
+# The merged GDS, and the scan runs and the spine's clock drawn from the
+# final DEF
+G115_PICTURE_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
+                    $(TOP_SRAMS)/lef/$(TOP_SRAM).lef $(G115_FIBER)/botda_fiber.lef
+
+g115-pictures: g115-final scripts/gds_picture.py scripts/r13_picture.py
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(G115_TOP)/final.gds \
+	  -rd png=doc/images/botda20_strip.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(G115_TOP)/final.def \
+	  -rd record=$(G115_TOP_RECORD) -rd lefs="$(G115_PICTURE_LEFS)" \
+	  -rd png=doc/images/botda20_scan_clock.png -rd width=1400
 
 include flow/botda_115/checks20.mk
 

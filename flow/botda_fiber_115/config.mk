@@ -94,7 +94,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # tree is built. The stock repair after the tree is skipped, and the hook reads
 # the constraints again before it repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/botda_fiber/post_cts.tcl
+# The grade's hook first places the chain ports' buffers at their pins, so
+# that a neighbour sees only the channel's wire on a chain net.
+export POST_CTS_TCL           = flow/botda_fiber_115/post_cts.tcl
 
 # Extraction at the fast corner takes up to 0.06 ns of hold off what the
 # global route estimates, at the SRAM inputs and the ADC pins, so hold repair
