@@ -165,3 +165,44 @@ SC-4  The clock-tree stage's estimate of the    The spine's taps get delay chain
       there misses the 50 ps window.            extracted wires in the top's route ECO   (release 1.2's top must miss),
                                                 stage.                                   run r16
 ===== ========================================= ======================================== ================================
+
+6 Release 2.0, the 115 MHz grade
+================================
+
+Release 2.0 builds the newest function at 8.6957 ns with new base layers
+(plan, section 14). The following table gives the three findings on the
+grade's plan (GR-1 to GR-3) and three from its layout (GR-4 to GR-6),
+each with its fix and the test or run that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Decision                                 Covered by
+===== ========================================= ======================================== ================================
+GR-1  ``u_ratio`` loads in one cycle and takes  No cycle is added to any iterative unit. ``top:test=workload`` at 8.6957
+      3 quotient bits in each of the other 7,   The ratio's 3 bits a cycle are one       ns (``fit_cycles_per_bin``
+      so a stage in its loop breaks 8 cycles a  radix-8 digit chosen against the seven   8.000), ``tests/test_ratio_divider.py``
+      bin. Its path was -0.253 ns at 8.6957 ns  divisor multiples, the odd ones formed   (proof against the restoring
+      in release 1.3's layout.                  in the load cycle.                       divider), ``make g115-fitter-bench``,
+                                                                                         ``make g115-classes`` (26
+                                                                                         ``remainder_q`` endpoints at
+                                                                                         +1.116 ns), run r17
+GR-2  The drain from an outer partition's SRAM  E0 to E6 keep exactly their registers    ``make g115-drain`` (6 edges on
+      read to the fitter's input register is    and close by placement. A check counts   the grade's RTL and routed
+      exactly six edges against a limit of 6,   the edges on the RTL and on both levels' netlists, 7 on copies with one
+      and no bench measured it.                 routed netlists.                         register added), run r17
+GR-3  A shot of 4,096 cycles and a bin of 8     The grade keeps the function in cycles   Interface specification,
+      samples cover 3.56 km and 7.0 m at 115    and gives its own reach and bin length.  section 9, README targets
+      MHz, not the 3.9 km and 7.6 m of the      Nothing is claimed at 3.9 km for it.     table of the grade
+      requirements at 105 MHz.
+GR-4  The body tap's TopMetal1 drop landed      The H-tree stage keeps the drop clear    Sign-off routing and drc of the
+      2.45 um from the spine branch buffer's,   of the branch's other drops, as of the   grade's top, release 1.3's GDS
+      and their 1.9 um TopVia2 pads broke       grid's straps.                           unchanged by SHA-256, run r17
+      TopMetal1 spacing.
+GR-5  Chain port buffers placed up to 885 um    Each chain port's buffer is placed at    Sign-off electrical check of the
+      from their pins gave the neighbouring     its pin after the clock tree, and its    grade's top (slew at every chain
+      partition 0.127 pF pins and the top 22    internal net is buffered again (plan,    pin), run r17
+      chain pins over their slew limit.         section 14.4).
+GR-6  The grade's timing drew more spine logic  The grade's top is placed at a density   Global route with every edge
+      into the north band, and the two 33 um    of 0.72 (plan, section 5.3).             within its tracks, routing and
+      channels beside the north SRAM                                                     drc checks of sign-off, run r17
+      overflowed at global route.
+===== ========================================= ======================================== ================================

@@ -502,3 +502,111 @@ constraints read alone gave every slack within 63 ps of sign-off's (the
 partition's typical setup; the top's largest difference was 47 ps, shift
 hold at the slow corner), against 95 ps allowed in functional mode and 400
 ps in shift.
+
+13 Release 2.0, the 115 MHz grade
+=================================
+
+Release 2.0 is the block at 115 MHz (8.6957 ns) with the function of
+release 1.2, ``FORMAT`` included, and new base layers at both levels
+(implementation plan, section 14). Its ports, pin shapes, pin order and
+outlines are those of release 1.2's partition and release 1.3's top, which
+sign-off's frozen check holds, so sections 3 and 5 stand as they are and
+either grade drops into one chip floorplan. The clock port's period and the
+reset bound are 8.6957 ns, and scan shift stays at 25 MHz. The port delays
+of the top are the same in nanoseconds as in release 1.3: 3.8 ns on the ADC
+bus and trigger and 4.8 ns on the streams. A shot of 4,096 cycles covers
+about 3.56 km of fiber and a bin about 7.0 m (interface specification,
+section 9). ``make g115-signoff`` builds and signs off release 2.0, and
+``make g115-handoff`` collects its views into ``build/g115/handoff/`` as
+section 2 describes.
+
+13.1 Partition port budgets
+---------------------------
+
+One set of budgets holds in all four placements, counted from the
+partition's mean register arrival. Every chain port has its buffer at its
+pin, so a chain input presents at most 0.0054 pF. The following table
+gives the budgets.
+
+=========================== ======== ======== =================================
+Ports                       Max (ns) Min (ns) Note
+=========================== ======== ======== =================================
+``adc_sample``,             4.50     -0.30    The top's 3.8 ns and 0.7 ns of
+``adc_trigger``                               wiring, as in release 1.3
+Chain inputs                4.45     -0.10    4.85 ns in release 1.3
+Chain outputs               4.45     -0.25    4.85 ns in release 1.3
+``scan_*``, ``test_mode``,  25%      0        A quarter of the mode's period
+``fiber_id``
+``rst_n``                   8.6957   none     Asynchronous, no hold check
+=========================== ======== ======== =================================
+
+13.2 Clock
+----------
+
+The H-tree, its taps and the spine's delay chains are release 1.3's. The
+following table gives the clock arrivals by level, from the project's flat
+timing with each level's own extraction (run r17), from the clock port.
+
+======== ============ ============ =========== ========= =========== ==========
+Corner   Partitions'  Spine's mean Difference  Latest    Skew (ns)   Tap spread
+         mean (ns)    (ns)         (ns)        (ns)                  (ps)
+======== ============ ============ =========== ========= =========== ==========
+slow     1.851        1.880        +0.029      1.966     0.247       6
+typical  1.136        1.167        +0.031      1.223     0.168       4
+fast     0.739        0.761        +0.023      0.801     0.115       2
+======== ============ ============ =========== ========= =========== ==========
+
+The lockup latches' gates see the clock's rising edge 1.839 to 1.911 ns
+after the port at the slow corner and 0.731 to 0.765 ns at the fast one.
+Within a partition its sum SRAMs are clocked about 0.05 ns before its
+registers' mean, as the tree builds them, and no SRAM clock is moved.
+
+13.3 Scan chains
+----------------
+
+The grade's spine holds 4,196 scan flops, 84 more than release 1.3's, for
+the ratio divider's multiples, and each partition 2,634 in chains of 658,
+659, 658 and 659. The following table gives the chains (run r17).
+
+=========== =============== ========================= ======= ============
+Chains      Place           Flops each                Latches Shift cycles
+=========== =============== ========================= ======= ============
+0 to 3      Fiber 0         737: 79, 78, 79 and 78 of 1 each  737
+                            the spine, then 658, 659,
+                            658 and 659 of the
+                            partition
+4 to 7      Fiber 1         as chains 0 to 3          1 each  737
+8 to 11     Spine           735                       none    735
+12 to 15    Fiber 2         as chains 0 to 3          1 each  737
+16 to 19    Fiber 3         as chains 0 to 3          1 each  737
+=========== =============== ========================= ======= ============
+
+A load takes 737 shift cycles, 29.5 us at 25 MHz, against 769 allowed. The
+latches and selects are as in section 12.1. The chain description for test
+generation is ``test/scan_chains.txt`` in the hand-off (``make
+g115-chains``). Shift-mode hold from the last spine flop into each latch is
+at least 0.416 ns at the slow corner and 0.170 ns at the fast one in flat
+timing.
+
+13.4 Spare cells
+----------------
+
+The partition's 16 groups stand where release 1.1 put them, and none is
+used, since ``FORMAT`` is in the base layers. The top's 27 groups keep the
+places of section 12.3.
+
+13.5 Reset
+----------
+
+The partition's synchronizer stands beside the bypass mux at the root of
+its reset tree (implementation plan, section 14.2). The following table
+gives each level's synchronized reset in functional mode, from ``make
+g115-checks`` (run r17), the partition's as a copy timed in the top.
+
+=============== ====== ====== ================ ============== ==============
+Level           Pins   Depth  Latest arrival,  Recovery,      Removal,
+                              slow / fast (ns) slow / fast    slow / fast
+=============== ====== ====== ================ ============== ==============
+``botda``       4,194  6      4.209 / 1.693    5.616 / 7.317  1.502 / 0.551
+``botda_fiber`` 2,632  5      3.876 / 1.525    5.907 / 7.448  1.589 / 0.574
+=============== ====== ====== ================ ============== ==============

@@ -226,6 +226,38 @@ port buffers and a few other cells: 86 cells in all, about 6% of the span
 area. The rows take no height of their own: they lie inside the 15.12 um of
 port rows of the table above.
 
+5.3 Area in the 115 MHz grade
+-----------------------------
+
+The 115 MHz grade (release 2.0) keeps the partition's outline of section
+5.1 and the strip of section 5.2, so that either grade drops into one chip
+floorplan. Its partition synthesizes ``FORMAT`` in the base layers, and
+repair at the shorter period takes a little more area. The following table
+gives the routed partition against the requirements' target of 52%, counted
+as in section 5.1 (run r17).
+
+=============================== ============== ==============
+Figure                          Release 1.2    Release 2.0
+=============================== ============== ==============
+Standard cells                  22,810         23,591
+Standard-cell area              357,981 um2    363,548 um2
+Utilization, core less macros   52.2%          53.0%
+Hold buffers, share of area     1.34%          1.21%
+=============================== ============== ==============
+
+The grade may reach 54% before the outline is reopened, so the partition
+keeps its 1,450.08 by 1,202.04 um.
+
+The top's spine meets its north band only through the two 33 um channels
+beside the north SRAM, since the SRAM blocks Metal2 and Metal4, the
+vertical layers. At release 1.3's placement density of 0.68, the grade's
+timing drew 3,780 cells into the band above the spine (3,392 in release
+1.3), and the global route was left with 1,886 gcell edges short of tracks
+in the channels. The grade's top is placed at a density of 0.72, which
+keeps more of the spine's logic in its body: 3,192 cells in the band, and
+a global route with every edge within its tracks. The spine's rows are
+65.7% full after routing.
+
 6 Clock
 =======
 
@@ -315,6 +347,52 @@ Tap spread                        <= 100 ps   2 ps         3 ps
 Insertion delay                   <= 5.1 ns   2.204 ns     1.996 ns
 ================================= =========== ============ ============
 
+6.2 Clock of the 115 MHz grade
+------------------------------
+
+The 115 MHz grade runs the same H-tree, taps, delay chains and latency match
+as release 1.3 at a period of 8.6957 ns. Scan shift stays at 25 MHz.
+
+The sum banks' read binds the period. The accumulator registers the read
+data at the SRAM pins, so one cycle holds the SRAM's access, the capturing
+scan flop's setup, the 5% late derate and 0.3 ns of uncertainty. The
+following table gives that floor over the whole of the slow corner's
+Liberty tables (``make g115-sram-floor``), with the scan flop's setup at up
+to 0.78 ns.
+
+=================================== ================ ================
+SRAM                                Access (ns)      Floor (ns)
+=================================== ================ ================
+``RM_IHPSG13_2P_1024x32`` (sums)    7.30 to 7.71     8.75 to 9.18
+``RM_IHPSG13_1P_512x64`` (results)  6.31 to 6.73     7.70 to 8.14
+=================================== ================ ================
+
+The tables' corners overstate the floor, because the read path sees a short
+clock edge and the load of one flop. In flat timing of the routed grade the
+worst sum read takes 7.825 ns of access (with the derate) and 0.322 ns of
+setup, and its SRAM is clocked 0.09 ns after the capturing flop, which
+leaves +0.245 ns. The result SRAMs keep +1.228 ns. No SRAM clock is taken
+early. The kit gives no cycle time for either SRAM (no ``min_period`` in the
+Liberty files, none in the datasheet), so that stays unchecked.
+
+The following table gives the clock figures of the routed grade in flat
+timing with both levels' extraction at the slow corner (run r17).
+
+================================= =========== ============ ============
+Figure                            Target      Release 1.3  Release 2.0
+================================= =========== ============ ============
+Spine minus partitions, mean      <= 0.050 ns -0.002 ns    +0.029 ns
+Flat skew                         <= 0.350 ns 0.270 ns     0.247 ns
+Tap spread                        <= 100 ps   3 ps         6 ps
+Insertion delay                   <= 5.1 ns   1.996 ns     1.966 ns
+================================= =========== ============ ============
+
+The grade's placement put the body tap's TopMetal1 drop 2.45 um from the
+spine branch buffer's, and their TopVia2 pads, 1.9 um wide, broke the
+TopMetal1 spacing. The H-tree stage now keeps the body tap's drop clear of
+the branch's other drops, as it does of the grid's straps. Release 1.3 built
+with that change gives the same GDS.
+
 7 Timing
 ========
 
@@ -384,6 +462,85 @@ The RTL is frozen at commit ea6b134, with ``TAPS`` = 4. After the freeze an
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason. The partition's outline was derived at the
 freeze, as section 5.1 gives.
+
+7.5 Timing of the 115 MHz grade
+-------------------------------
+
+Release 1.3's routed layouts were first timed flat with both levels'
+extraction at 8.6957 ns (``make g115-baseline``). The following table gives
+every path class that missed setup or came within 0.1 ns, by unit, with its
+worst slack and number of endpoints.
+
+========================== =================================== ======= =====
+Unit                       Path class                          Slack   Ends
+========================== =================================== ======= =====
+Partition FIR              ``FORMAT`` spare flop to            -0.318  24
+                           ``branch_odd``
+Spine fitter, ``u_ratio``  ``divisor_q`` to ``remainder_q``    -0.253  25
+Spine chain                ``active_side_q`` to ``fill_q``     -0.004  3
+Partition FIR              ``FORMAT`` spare flop to            +0.021  28
+                           ``branch_even``
+Spine fitter accumulator   ``align_tone_q`` to ``product_a_q`` +0.098  8
+========================== =================================== ======= =====
+
+Each miss had its own cause:
+
+* ``FORMAT`` was a spare flop in release 1.2, wired in metal to the four tap
+  reads across the band through a spare buffer and an XOR. The grade
+  synthesizes it as RTL in the base layers, with the XOR at each tap read
+  as before, so a write still acts on every product formed after it. The
+  register then stands by the taps, and its path is an ordinary tap path.
+  No stage was added, so no sample, XOR and coefficient had to move
+  together.
+* ``u_ratio`` chained three 26-bit subtractions in each cycle. The grade's
+  divider (``spine_fitter_ratio``) takes the same 3 bits a cycle as one
+  radix-8 digit: it compares four times the remainder with all seven
+  multiples of the divisor at once and keeps the largest that fits. The
+  odd multiples are formed in the load cycle. It still loads in one cycle
+  and takes 7 more, so the fitter keeps 8 cycles a bin. The digit equals
+  the restoring divider's three bits while the remainder is below twice the
+  divisor, which holds for every valid bin (``0 < peak < 4c`` with the
+  divisor ``2c``). A formal proof checks that equality for any start within
+  that bound, and finds a difference without it
+  (``tests/test_ratio_divider.py``).
+* The chain's 4 ps closed by placement.
+
+``u_inverse``, ``u_position`` and the square root kept their steps, at
++0.389, +0.341 and more than +0.5 ns in the same timing, and no iterative
+unit gained a cycle. No stage was added anywhere, so the clock gates'
+enables and the fitter's bin counter are as in release 1.3.
+
+The grade placed at +0.182 ns in the partition and +0.410 ns in the top at
+the slow corner, with scan flops, clock gates, OCV and uncertainty in, and
+closed with the flow's own repair and the top's scripted route ECO stage of
+release 1.3. The following table gives the path classes within
+0.5 ns of a miss in flat timing of the routed grade (``make g115-classes``,
+run r17).
+
+========================== =================================== ======= =====
+Unit                       Path class                          Slack   Ends
+========================== =================================== ======= =====
+Partition FFT              ``branch_odd`` to ``z_re``          +0.171  32
+Partition accumulator      Sum bank read to ``read_data_q``    +0.245  512
+Partition FFT              ``branch_odd`` to ``z_im``          +0.297  32
+========================== =================================== ======= =====
+
+The FFT's class is the FIR-to-FFT twiddle multiply-add, which the earlier
+runs named next after the two that missed. The 26 ``remainder_q`` endpoints
+of ``u_ratio`` have +1.116 ns.
+
+The partition's port budgets count from its mean register arrival as in
+section 7.3, and one set holds in all four placements. The ADC budget stays
+4.50 ns, the top's 3.8 ns and 0.7 ns of wiring, since both are the
+neighbours' own delays. The chain budgets follow from the hop equation of
+section 7.3 at the new period,
+
+    out + 0.1 + in + 0.2 + 0.1 + 0.3 <= 8.6957 ns,  out + in <= 8.00 ns
+
+With 4.45 ns on each side, each partition keeps 3.95 ns for its own pin
+paths, and the sum of 7.89 ns leaves 0.10 ns. The minimum delays, and so the
+hold reserve of a hop, are unchanged. The scan and strap budgets stay a
+quarter of the mode's period, and ``rst_n`` is bounded by 8.6957 ns.
 
 8 Test
 ======
@@ -634,3 +791,72 @@ Metal5 wire and 0.6 um round its Via4 cuts. The first keeps 0.21 um of
 spacing from the wire's 0.1 um half width and the via pad, and still
 covers the next track at 0.42 um. The second keeps the cut spacing of 0.29
 um, so no new Via4 can stand on a held wire.
+
+14 Release 2.0, the 115 MHz grade
+=================================
+
+Release 2.0 builds the newest function, release 1.2's with ``FORMAT``, at
+8.6957 ns with new base layers at both levels. Its area, clock and timing
+are given in sections 5.3, 6.2 and 7.5.
+
+14.1 Sources
+------------
+
+The grade's changed units stand as readable RTL in ``rtl/grade115``: the
+partition's top, FIR and registers with ``FORMAT``, the fitter's solver, and
+the radix-8 ratio divider. The grade's design descriptions
+(``designs/botda_fiber_115.json``, ``designs/botda_115.json``) list them in
+place of the base units, and every other unit is shared. A grade define in
+the shared units was not taken, because release 1.2's patch must still apply
+exactly to ``rtl/`` and releases 1.1 to 1.3 must keep their GDS, which any
+edit of a shared unit would put at risk. The grade has its own constraints
+(``constraints/botda_fiber_115.sdc``, ``constraints/botda_115.sdc``), layout
+settings (``flow/botda_fiber_115``, ``flow/botda_115``), build folder
+(``build/g115``) and sign-off configurations, and its top runs release 1.3's
+stage scripts. The benches are release 1.2's, unchanged.
+
+14.2 Reset tree
+---------------
+
+In releases 1.1 to 1.3 the partition's synchronizer stands where placement
+puts it, and five repair buffers carry its output 250 um to the bypass mux
+at the tree's root (section 11). The grade's reset-tree stage builds the
+tree as before, then moves both synchronizer registers beside the mux and
+takes the buffers out, so that the asynchronous pin's net makes the run
+and the synchronized reset is one short wire. The partition's reset is then
+five cells deep (the mux and four levels) where it was ten, and reaches its
+latest pin 3.289 ns after the clock at the slow corner, with 5.907 ns of
+recovery (run r17). Two earlier attempts on release 1.1's layout moved the
+placement so that other limits broke (run r11). In the grade every limit
+holds with the new placement.
+
+14.3 Drain latency
+------------------
+
+The drain keeps the six edges of section 3.3 from an outer partition's SRAM
+read to the fitter's input register, since the limit is 6 cycles. No
+register was added on that path, and it closes by placement. A check of the
+project's own (``scripts/drain_latency.py``) counts the edges on the RTL and
+on both levels' routed netlists: it follows data through every register from
+each sum bank's read data to each bit of ``u_spine.u_fitter.input_sum_q``
+(the buffers' empty pass-through is the shortest way) and names the
+register at each edge. It reads 6 edges on all 128 paths from each outer
+partition in the grade's RTL and routed netlists, and 7 on copies with one
+register added on the spine's chain input (``make g115-drain``).
+
+14.4 Chain ports of the partition
+---------------------------------
+
+A chain port's net crosses the 39.84 um channel to the neighbouring
+partition, and the partition's abstract gives its input pin the capacitance
+of its own wire up to the port buffer. In the grade's first layout global
+placement had drawn the chain ports' buffers up to 885 um into the band,
+so an inner partition's chain inputs read up to 0.127 pF, and the top's
+sign-off found 22 chain pins with edges up to 1.095 ns against their
+limits of 0.95 to 1.0 ns. The grade's hook after the clock tree places each
+of the 112 chain ports' buffers at its pin, buffers their internal nets
+again and legalizes, before the partition's own repair. The inputs now read
+at most 0.0054 pF. The buffers move after the tree is built, because moving
+them before it changed the tree builder's balance and raised the
+partition's mean clock arrival from 1.20 to 2.10 ns.
+

@@ -61,7 +61,8 @@ LEVELS = {
 
 # Release 1.2 keeps release 1.1's top database and H-tree, and takes every
 # other view from the metal fix's folders and sign-off runs. Release 1.3 has
-# release 1.2's partition and a top of its own.
+# release 1.2's partition and a top of its own. Release 2.0, the 115 MHz
+# grade, has both levels and constraints of its own.
 RELEASE_PATHS = {
     "1.1": [],
     "1.2": [
@@ -82,13 +83,27 @@ RELEASE_PATHS = {
         ("build/density/", "build/botda13/density/"),
         ("flow/botda/", "flow/botda13/"),
     ],
+    "2.0": [
+        ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_115/"),
+        ("build/signoff/botda/", "build/signoff/botda_115/"),
+        ("build/botda_fiber/", "build/g115/botda_fiber/"),
+        ("build/botda/", "build/g115/botda/"),
+        ("build/checks/", "build/g115/botda/checks/"),
+        ("build/density/", "build/g115/density/"),
+        ("flow/botda/", "flow/botda13/"),
+        ("constraints/botda_fiber.sdc", "constraints/botda_fiber_115.sdc"),
+        ("constraints/botda.sdc", "constraints/botda_115.sdc"),
+    ],
 }
 
-# Views that only some releases hand off: release 1.3's chains cross levels,
-# so test generation gets their order with the lockup latches.
+# Views that only some releases hand off: from release 1.3 the chains cross
+# levels, so test generation gets their order with the lockup latches.
 RELEASE_EXTRAS = {
     "1.3": [("build/botda13/checks/scan_description.txt", "test/scan_chains.txt"),
             ("build/botda13/checks/chain_balance.txt", "test/chain_balance.txt")],
+    "2.0": [("build/g115/botda/checks/scan_description.txt", "test/scan_chains.txt"),
+            ("build/g115/botda/checks/chain_balance.txt", "test/chain_balance.txt"),
+            ("build/g115/botda/checks/drain/netlist.txt", "notes/drain_latency.txt")],
 }
 release_paths = RELEASE_PATHS["1.1"]
 
@@ -164,7 +179,7 @@ def write_sdc(timer: str, level: str, mode: str, folder: Path, work: Path) -> Pa
     env = {
         "HANDOFF_TOP": level,
         "SIGNOFF_MODE": mode,
-        "HANDOFF_SOURCE_SDC": LEVELS[level]["sdc"],
+        "HANDOFF_SOURCE_SDC": moved(LEVELS[level]["sdc"]),
         "HANDOFF_SDC": str(work / target.name),
         "HANDOFF_NETLISTS": str(folder / f"{level}.v"),
     }
