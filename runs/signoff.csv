@@ -55,6 +55,20 @@ botda_fiber,setup_slack_ns,1.11648
 botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
 botda_fiber,wire_length_um,950605
+botda_fiber_115,bench_updates_per_cycle,1
+botda_fiber_115,cell_area_um2,363548
+botda_fiber_115,core_area_um2,581018
+botda_fiber_115,die_area_um2,1.74305e+06
+botda_fiber_115,excepted_endpoints,5278
+botda_fiber_115,exceptions,6
+botda_fiber_115,hold_slack_ns,0.107436
+botda_fiber_115,max_delays_ns,8.6957
+botda_fiber_115,period_ns,8.6957
+botda_fiber_115,power_mw,28.8627
+botda_fiber_115,setup_slack_ns,0.245886
+botda_fiber_115,synth_cells,19107
+botda_fiber_115,timed_endpoints,16213
+botda_fiber_115,wire_length_um,990526
 botda_fiber_eco,bench_updates_per_cycle,1
 botda_fiber_eco,cell_area_um2,357981
 botda_fiber_eco,core_area_um2,581018
