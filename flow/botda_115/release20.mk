@@ -93,7 +93,8 @@ endif
         g115-equivalence g115-handoff g115-pictures
 
 g115-signoff: g115-signoff-top
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes \
+	  g115-baseline g115-fitter-bench
 
 g115-signoff-fiber: eco-final-fiber eco-source
 	$(G115_FIBER_MAKE) final-fiber
