@@ -27,6 +27,20 @@ botda13,setup_slack_ns,0.6873
 botda13,synth_cells,23703
 botda13,timed_endpoints,25453
 botda13,wire_length_um,1.57593e+06
+botda_115,bench_fit_cycles_per_bin,8
+botda_115,cell_area_um2,529707
+botda_115,core_area_um2,8.65013e+06
+botda_115,die_area_um2,9.3229e+06
+botda_115,excepted_endpoints,8414
+botda_115,exceptions,6
+botda_115,hold_slack_ns,0.128595
+botda_115,max_delays_ns,8.6957
+botda_115,period_ns,8.6957
+botda_115,power_mw,148.709
+botda_115,setup_slack_ns,1.22359
+botda_115,synth_cells,24880
+botda_115,timed_endpoints,25957
+botda_115,wire_length_um,1.60015e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
