@@ -610,3 +610,47 @@ Level           Pins   Depth  Latest arrival,  Recovery,      Removal,
 ``botda``       4,194  6      4.209 / 1.693    5.616 / 7.317  1.502 / 0.551
 ``botda_fiber`` 2,632  5      3.876 / 1.525    5.907 / 7.448  1.589 / 0.574
 =============== ====== ====== ================ ============== ==============
+
+13.6 Antennas, extra DRC rules and density
+------------------------------------------
+
+The kit's antenna deck, run with only diodes over 0.16 um2 counted (``make
+g115-antenna``), finds no marker in either level's GDS of release 2.0, and
+its highest cumulative metal ratio is 166.3 in the partition and 168.3 in
+the merged top against 200 (run r17). The partition's sign-off ran its drc
+check with the kit's extra rules in a run of its own and found no marker.
+The top's run with the extra rules (``make g115-drc-extra``) had not
+finished when these notes were written.
+
+The kit's density deck ran as shipped on both levels' GDS (``make
+g115-density``). As in section 12.4, only minimum rules fired, so the
+chip's fill must reach into the block. The following table gives the top's
+drawn density (run r17).
+
+=========== ========== ============ =============
+Layer       Density    Lowest       Highest
+                       window       window
+=========== ========== ============ =============
+Metal1      28.51%     26.45%       32.07%
+Metal2      23.10%     15.05%       22.85%
+Metal3      26.64%     18.03%       26.27%
+Metal4      25.96%     17.19%       25.26%
+Metal5      13.03%     9.07%        14.48%
+TopMetal1   23.33%     17.30%       27.30%
+TopMetal2   32.36%     30.07%       34.18%
+=========== ========== ============ =============
+
+13.7 Hand-off
+-------------
+
+``make g115-handoff`` collects release 2.0's views into
+``build/g115/handoff/``, in the layout of section 2: the merged GDS, both
+levels' LEF and Liberty at the slow, typical and fast corners, the routed
+netlists, sign-off's SPEF at each corner, the constraints of each level and
+mode at 8.6957 ns, the H-tree script and tap arrivals, the density notes,
+the drain-latency report in ``notes/drain_latency.txt``, and
+``test/scan_chains.txt``, the chain description of section 13.3. Its
+manifest names release 2.0 and the commit. In run r17 it held 31 files from
+the release run's clean clone (commit 4bf0ab7), and its constraints read
+alone gave every slack within 6 ps of sign-off's, against 87 ps allowed in
+functional mode and 400 ps in shift.

@@ -29,6 +29,9 @@ r14    botda        sign-off       +1.042    0      +0.087   n/a      0    516,5
 r15    both         release        +0.630    0      +0.087   n/a      0    357,981   Release 1.2, clean checkout
 r16    botda        sign-off       +0.687    0      +0.127   3,311    0    509,132   Release 1.3 top, record
 r16    both         release        +0.687    0      +0.127   3,311    0    509,132   Release 1.3, clean checkout
+r17    botda_fiber  sign-off       +0.246    0      +0.107   1        0    363,548   115 MHz grade partition, record
+r17    botda        sign-off       +1.224    0      +0.129   2,001    0    529,707   115 MHz grade top, record
+r17    both         release        +1.224    0      +0.129   2,001    0    529,707   Release 2.0, clean checkout
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
