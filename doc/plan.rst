@@ -860,3 +860,72 @@ at most 0.0054 pF. The buffers move after the tree is built, because moving
 them before it changed the tree builder's balance and raised the
 partition's mean clock arrival from 1.20 to 2.10 ns.
 
+
+15 Release 2.1, area and power recovery
+=======================================
+
+Release 2.1 takes the place of release 2.0 in the 115 MHz grade, with the
+same function at the ports, the same ports, pin shapes, pin order and
+outlines, and new base layers at both levels. It aims at a partition
+utilization of at most 52.0% and at less workload power, with no setup or
+hold slack given away in flat timing.
+
+15.1 Measured starting point
+----------------------------
+
+``make g115-unit-table`` tabulates a release by unit and by group from its
+routed netlists and its sign-off power tables, and attributes each unnamed
+cell to the unit that its output reaches first. Release 2.0 (run r17) gives
+the figures below at the workload, typical corner.
+
+========================================= ============ ========== =======
+Item                                      Cells        Area, um2  Power
+========================================= ============ ========== =======
+Partition, all standard cells                47,336 (a)   363,548  28.86 mW
+Partition, ``u_fft``                           8,249      111,589   8.90 mW
+Partition, tie cells at the SRAM pins          1,034        7,504   0
+Partition, clock tree                            712        8,932   4.22 mW
+Top without partitions                            --      529,707  33.26 mW
+Spine, ``u_axis_rx`` (1,024 buffer flops)      4,700       97,669   5.40 mW
+Spine, fitter clock domain (1,502 flops)          --           --  11.01 mW
+Spine, root clock tree                           522           --   5.13 mW
+Strip                                             --           -- 148.71 mW
+========================================= ============ ========== =======
+
+(a) with filler and tap cells; the area column holds standard cells alone.
+
+The partition's four SRAMs have some 250 tied pins each (test and unused
+port pins), and the floorplan's tie repair gives every one its own cell.
+The parser's packet buffer holds 1,024 flops that take the clock on every
+cycle and hold their value through a multiplexer, and they draw 5.04 mW
+with their data still. The fitter's datapath is already gated, and during a
+drain its iterative units run on every cycle of a bin, so it is no
+candidate.
+
+15.2 Changes and expected savings
+---------------------------------
+
+============================== ================================ ===============
+Change                         Expected saving                  Where
+============================== ================================ ===============
+Word clock gates on the        buffer flops 4.9 mW, their leaf  top
+packet buffer, 2 a word, 8     clock buffers about 1.3 mW, less
+flops each, in place of the    0.7 mW for 128 gates and their
+hold multiplexers              tree; 14,600 um2 of multiplexers
+Shared SRAM tie cells, up to   about 6,300 um2 in the           both levels
+8 pins within 50 um a cell     partition, 3,000 in the top
+Synthesis at high effort       4,300 um2 in the partition by    both levels
+                               the estimate, about 0.2 mW a
+                               partition
+============================== ================================ ===============
+
+The power target that the table gives is at most 143.0 mW for the strip
+(3.8% below release 2.0), from about 5.5 mW in the spine and 0.2 mW in each
+partition. The utilization target is 52.0%, and the changes above give
+about 51.4% at global route.
+
+The FFT twiddle was studied and not changed. Alone, at 8.6957 ns, its
+three table multipliers synthesize to 36,157 um2, and eight constant
+products chosen by the branch index to 51,641 um2 (43% more), so the
+table multipliers stay. Sizing recovery on paths with slack was not taken,
+because 99% of the partition's logic area is already at the smallest drive.

@@ -18,6 +18,12 @@ export SYNTH_NETLIST_FILES = build/g115/botda/synth.v
 export FIBER_CLOCK_REPORT    = build/g115/botda/fiber_clock.txt
 export SCAN_PARTITION_CHAINS = build/g115/botda_fiber/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
 
+# Neighbouring SRAM pins tied to one level share a tie cell, as in the
+# partition.
+export POST_FLOORPLAN_TCL = flow/botda_115/post_floorplan.tcl
+export TIE_SHARE_FANOUT   = 8
+export TIE_SHARE_SPAN     = 50
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

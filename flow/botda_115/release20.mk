@@ -21,7 +21,9 @@ G115_FIBER_VARS = FIBER=$(G115_FIBER) FIBER_CONFIG=$(G115_FIBER_FLOW)/config.mk 
                   FIBER_SDC=constraints/botda_fiber_115.sdc FIBER_RTL="$(G115_FIBER_RTL)" \
                   RUNS=$(G115)/runs.txt \
                   FIBER_RESET_TREE_TCL="$(G115_FIBER_FLOW)/reset_tree.tcl $(FIBER_FLOW)/reset_tree.tcl" \
-                  FIBER_CTS_EXTRA="$(addprefix $(G115_FIBER_FLOW)/,post_cts.tcl port_buffers.tcl)"
+                  FIBER_CTS_EXTRA="$(addprefix $(G115_FIBER_FLOW)/,post_cts.tcl port_buffers.tcl)" \
+                  FIBER_FLOORPLAN_EXTRA="$(addprefix $(G115_FLOW)/,post_floorplan.tcl tie_share.tcl)" \
+                  SYNTH_EFFORT=$(SYNTH_EFFORT_GRADE115)
 
 G115_FIBER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(G115_FIBER_VARS)
 
@@ -46,11 +48,12 @@ G115_TOP_RTL = $(filter-out rtl/fiber_% rtl/botda_fiber.sv rtl/botda_sum_ram.sv 
 G115_FIBER_CHAINS = $(G115_FIBER)/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
 
 G115_TOP_VARS = TOP=$(G115_TOP) TOP_CONFIG=$(G115_FLOW)/config.mk TOP_RUNS=$(G115_TOP)/runs.txt \
-                TOP_SDC=constraints/botda_115.sdc TOP_RTL="$(G115_TOP_RTL)" \
+                TOP_SDC=constraints/botda_115.sdc TOP_RTL="$(G115_TOP_RTL)" SYNTH_EFFORT=$(SYNTH_EFFORT_GRADE115) \
                 TOP_FIBER_VIEWS=$(G115_FIBER) PARTITION_VIEWS=$(G115_FIBER) \
                 PARTITION_GDS=$(G115_FIBER)/final.gds PARTITION_GDS_FILE=$(G115_FIBER)/final.gds \
                 TOP_FLOORPLAN_TCL="$(addprefix flow/botda/,outline.tcl floorplan.tcl rows.tcl pdn.tcl \
-                                   supply_pins.tcl fastroute.tcl report.tcl) $(R13_FLOW)/rows.tcl" \
+                                   supply_pins.tcl fastroute.tcl report.tcl) $(R13_FLOW)/rows.tcl \
+                                   $(addprefix $(G115_FLOW)/,post_floorplan.tcl tie_share.tcl)" \
                 TOP_PLACE_TCL="$(addprefix flow/botda/,ports.tcl report.tcl picture.tcl) \
                                $(R13_FLOW)/scan_stitch.tcl $(G115_FIBER_CHAINS)" \
                 TOP_HTREE_TCL=$(R13_FLOW)/htree.tcl TOP_CTS_TCL=$(R13_FLOW)/cts.tcl \

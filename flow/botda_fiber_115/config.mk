@@ -47,12 +47,17 @@ export CORE_AREA = 0 0 1450.08 1202.04
 
 export PRE_FLOORPLAN_TCL  = flow/botda_fiber/outline.tcl
 export FOOTPRINT_TCL      = flow/botda_fiber/floorplan.tcl
-export POST_FLOORPLAN_TCL = flow/botda_fiber/scan_swap.tcl
 export MAKE_TRACKS        = flow/botda_fiber/tracks.tcl
 export FASTROUTE_TCL      = flow/botda_fiber/fastroute.tcl
 export TAPCELL_TCL        = flow/botda_fiber/rows.tcl
 export PDN_TCL            = flow/botda_fiber/pdn.tcl
 export POST_PDN_TCL       = flow/botda_fiber/supply_pins.tcl
+
+# Each SRAM pin that is tied off had a tie cell of its own (some 1,030 in the
+# partition, 7,500 um2). Neighbouring pins tied to one level now share a cell.
+export POST_FLOORPLAN_TCL = flow/botda_115/post_floorplan.tcl
+export TIE_SHARE_FANOUT   = 8
+export TIE_SHARE_SPAN     = 50
 
 # The 40 um side halos of two neighbours cover the whole gap, which keeps the
 # logic in the band. The 12 um above and below leave the SRAM pins room.
