@@ -99,9 +99,11 @@ $(FIBER)/synth.v: $(STAMPS)/synth.sha256
 # ------------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
 # ------------------------------------------------------------------------------
+# A grade names the scripts of its own floorplan hook in FIBER_FLOORPLAN_EXTRA.
+FIBER_FLOORPLAN_EXTRA ?=
 FLOORPLAN_INPUTS = $(FIBER)/synth.v $(FIBER_SDC) $(FIBER_CONFIG) tools/tools.mk \
                    $(addprefix $(FIBER_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl \
-                   tracks.tcl fastroute.tcl rows.tcl pdn.tcl supply_pins.tcl)
+                   tracks.tcl fastroute.tcl rows.tcl pdn.tcl supply_pins.tcl) $(FIBER_FLOORPLAN_EXTRA)
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(THREADS),$(FIBER)/synth.v))
 
@@ -532,3 +534,4 @@ include flow/botda13/release13.mk
 # Release 2.0, the 115 MHz grade
 # ------------------------------------------------------------------------------
 include flow/botda_115/release20.mk
+include flow/botda_115/table.mk
