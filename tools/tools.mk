@@ -12,11 +12,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 SYNTH_EFFORT ?= medium
 
-# The 115 MHz grade builds at high effort: the partition came out 4,300 um2
-# smaller by gatesyn's estimate, and 0.9 points of utilization lower at
-# global route, with setup slack no worse.
-SYNTH_EFFORT_GRADE115 = high
-
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
