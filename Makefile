@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/grade115.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
