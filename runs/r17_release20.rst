@@ -135,7 +135,7 @@ Drain latency                       6 edges (base RTL, 1.3   6 edges (grade RTL 
 Fit cycles per bin                  8.0                      8.0
 Spare groups, partition / top       16, 7 used / 27           16, none used / 27
 Strict antenna, partition / top     169.0 / 169.2            166.3 / 168.3
-DRC, extra rules, top               0 (862 rules)            not finished
+DRC, extra rules, top               0 (862 rules)            0 (862 rules, run r18)
 =================================== ======================== ========================
 
 The grade's tightest class is now the FIR-to-FFT twiddle multiply-add in
@@ -240,7 +240,8 @@ folder, passed all 19 steps in 29.4 minutes beside the release run.
   release 2.0's GDS for over three hours beside the release and CI runs and
   had not finished when this record was written; in run r16 the same check
   took 40 minutes alone. The partition's record run ran its drc check with
-  the extra rules and passed (1,334 s).
+  the extra rules and passed (1,334 s). The check was run again to a
+  verdict on release 2.0's GDS in run r18: 0 markers of 862 rules.
 * The kit gives no cycle time for either SRAM, so none is checked at 8.6957
   ns.
 * The top's equivalence proof runs with the checker's control rule off, as
