@@ -13,7 +13,7 @@
     "rtl/fiber_chain.sv",
     "rtl/grade115/fiber_regs.sv",
     "rtl/grade115/botda_fiber.sv",
-    "rtl/spine_axis_rx.sv",
+    "rtl/grade115/spine_axis_rx.sv",
     "rtl/spine_chain.sv",
     "rtl/spine_fitter_seed.sv",
     "rtl/spine_fitter_reciprocal.sv",
@@ -26,7 +26,7 @@
     "rtl/spine_fitter.sv",
     "rtl/spine_regs.sv",
     "rtl/spine_result.sv",
-    "rtl/botda_spine.sv",
+    "rtl/grade115/botda_spine.sv",
     "rtl/botda.sv"
   ],
   "inc": [],
