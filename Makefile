@@ -536,3 +536,4 @@ include flow/botda13/release13.mk
 # ------------------------------------------------------------------------------
 include flow/botda_115/release20.mk
 include flow/botda_115/table.mk
+include flow/botda_115/parser.mk
