@@ -61,7 +61,7 @@ LEVELS = {
 
 # Release 1.2 keeps release 1.1's top database and H-tree, and takes every
 # other view from the metal fix's folders and sign-off runs. Release 1.3 has
-# release 1.2's partition and a top of its own. Release 2.0, the 115 MHz
+# release 1.2's partition and a top of its own. Release 2.1, the 115 MHz
 # grade, has both levels and constraints of its own.
 RELEASE_PATHS = {
     "1.1": [],
@@ -83,7 +83,7 @@ RELEASE_PATHS = {
         ("build/density/", "build/botda13/density/"),
         ("flow/botda/", "flow/botda13/"),
     ],
-    "2.0": [
+    "2.1": [
         ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_115/"),
         ("build/signoff/botda/", "build/signoff/botda_115/"),
         ("build/botda_fiber/", "build/g115/botda_fiber/"),
@@ -101,7 +101,7 @@ RELEASE_PATHS = {
 RELEASE_EXTRAS = {
     "1.3": [("build/botda13/checks/scan_description.txt", "test/scan_chains.txt"),
             ("build/botda13/checks/chain_balance.txt", "test/chain_balance.txt")],
-    "2.0": [("build/g115/botda/checks/scan_description.txt", "test/scan_chains.txt"),
+    "2.1": [("build/g115/botda/checks/scan_description.txt", "test/scan_chains.txt"),
             ("build/g115/botda/checks/chain_balance.txt", "test/chain_balance.txt"),
             ("build/g115/botda/checks/drain/netlist.txt", "notes/drain_latency.txt")],
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# botda_115.toml : sign-off of the top, 115 MHz grade (release 2.0)
+# botda_115.toml : sign-off of the top, 115 MHz grade (release 2.1)
 # -----------------------------------------------------------------------------
 
 include = "signoff/botda_115.limits.toml"

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# botda_fiber_115.toml : sign-off of the fiber partition, 115 MHz grade (release 2.0)
+# botda_fiber_115.toml : sign-off of the fiber partition, 115 MHz grade (release 2.1)
 # -----------------------------------------------------------------------------
 
 include = "signoff/botda_fiber_115.limits.toml"

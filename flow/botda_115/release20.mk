@@ -55,10 +55,11 @@ G115_TOP_VARS = TOP=$(G115_TOP) TOP_CONFIG=$(G115_FLOW)/config.mk TOP_RUNS=$(G11
                                    supply_pins.tcl fastroute.tcl report.tcl) $(R13_FLOW)/rows.tcl \
                                    $(addprefix $(G115_FLOW)/,post_floorplan.tcl tie_share.tcl)" \
                 TOP_PLACE_TCL="$(addprefix flow/botda/,ports.tcl report.tcl picture.tcl) \
-                               $(R13_FLOW)/scan_stitch.tcl $(G115_FIBER_CHAINS)" \
-                TOP_HTREE_TCL=$(R13_FLOW)/htree.tcl TOP_CTS_TCL=$(R13_FLOW)/cts.tcl \
+                               $(R13_FLOW)/scan_stitch.tcl $(G115_FIBER_CHAINS) \
+                               $(addprefix $(G115_FLOW)/,post_global_place.tcl gate_place.tcl)" \
+                TOP_HTREE_TCL=$(R13_FLOW)/htree.tcl TOP_CTS_TCL=$(G115_FLOW)/cts.tcl \
                 TOP_CTS_EXTRA="$(R13_FLOW)/latency.tcl $(G115_TOP)/fiber_clock.txt" \
-                TOP_ROUTE_ECO_TCL=$(R13_FLOW)/route_eco.tcl \
+                TOP_ROUTE_ECO_TCL=$(G115_FLOW)/route_eco.tcl \
                 TOP_ROUTE_ECO_EXTRA="$(R13_FLOW)/latency.tcl $(G115_TOP)/fiber_clock.txt"
 
 G115_TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(G115_TOP_VARS)
@@ -97,7 +98,7 @@ endif
 
 g115-signoff: g115-signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes \
-	  g115-baseline g115-fitter-bench
+	  g115-baseline g115-fitter-bench g115-parser-proof g115-parser-bench
 
 g115-signoff-fiber: eco-final-fiber eco-source
 	$(G115_FIBER_MAKE) final-fiber
@@ -164,7 +165,7 @@ g115-handoff: g115-drain g115-density
 	@for report in $(G115_SIGNOFF_REPORTS); do \
 	  test -f $$report || { echo "g115-handoff: no sign-off report $$report (make g115-signoff)"; exit 1; }; \
 	done
-	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 2.0 --timer "$(TIMER)" \
+	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 2.1 --timer "$(TIMER)" \
 	  --out $(G115)/handoff --work $(G115)/handoff_work build
 
 # The merged GDS, and the scan runs and the spine's clock drawn from the
@@ -237,11 +238,15 @@ g115-sram-floor:
 # partition's flow to global placement with its equivalence, early and
 # floorplan checks, the top's early check on a flat synthesis, and the
 # grade's own proofs and checks with their faulty inputs.
-CI_STEPS += g115-fitter g115-signoff-fiber g115-signoff-top g115-flow g115-early-top
+CI_STEPS += g115-fitter g115-parser g115-signoff-fiber g115-signoff-top g115-flow g115-early-top
 
 G115_CI = $(CI)/g115
 
-.PHONY: $(addprefix ci-,g115-fitter g115-signoff-fiber g115-signoff-top g115-flow g115-early-top)
+.PHONY: $(addprefix ci-,g115-fitter g115-parser g115-signoff-fiber g115-signoff-top g115-flow g115-early-top)
+
+# The gated parser's proof and unit bench against release 2.0's parser, each
+# with its broken copies
+ci-g115-parser: g115-parser-proof g115-parser-bench
 
 # The fitter's bench on the grade's units, and both configurations read. The
 # grade's proofs and checks on faulty inputs (tests/test_ratio_divider.py,
