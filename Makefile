@@ -310,6 +310,7 @@ include tools/checks.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 include tools/equivalence.mk
+include tools/equivalence21.mk
 
 CI       = build/ci
 CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan \

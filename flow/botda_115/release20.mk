@@ -21,7 +21,7 @@ G115_FIBER_VARS = FIBER=$(G115_FIBER) FIBER_CONFIG=$(G115_FIBER_FLOW)/config.mk 
                   FIBER_SDC=constraints/botda_fiber_115.sdc FIBER_RTL="$(G115_FIBER_RTL)" \
                   RUNS=$(G115)/runs.txt \
                   FIBER_RESET_TREE_TCL="$(G115_FIBER_FLOW)/reset_tree.tcl $(FIBER_FLOW)/reset_tree.tcl" \
-                  FIBER_CTS_EXTRA="$(addprefix $(G115_FIBER_FLOW)/,post_cts.tcl port_buffers.tcl)" \
+                  FIBER_CTS_EXTRA="$(addprefix $(G115_FIBER_FLOW)/,post_cts.tcl port_buffers.tcl read_skew.tcl)" \
                   FIBER_FLOORPLAN_EXTRA="$(addprefix $(G115_FLOW)/,post_floorplan.tcl tie_share.tcl)" \
                   SYNTH_EFFORT=$(SYNTH_EFFORT_GRADE115)
 
@@ -98,7 +98,8 @@ endif
 
 g115-signoff: g115-signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes \
-	  g115-baseline g115-fitter-bench g115-parser-proof g115-parser-bench
+	  g115-baseline g115-fitter-bench g115-parser-proof g115-parser-bench \
+	  g115-equivalence-control-fault
 
 g115-signoff-fiber: eco-final-fiber eco-source
 	$(G115_FIBER_MAKE) final-fiber
@@ -175,10 +176,10 @@ G115_PICTURE_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell
 
 g115-pictures: g115-final scripts/gds_picture.py scripts/r13_picture.py
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(G115_TOP)/final.gds \
-	  -rd png=doc/images/botda20_strip.png -rd width=1400
+	  -rd png=doc/images/botda21_strip.png -rd width=1400
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(G115_TOP)/final.def \
 	  -rd record=$(G115_TOP_RECORD) -rd lefs="$(G115_PICTURE_LEFS)" \
-	  -rd png=doc/images/botda20_scan_clock.png -rd width=1400
+	  -rd png=doc/images/botda21_scan_clock.png -rd width=1400
 
 include flow/botda_115/checks20.mk
 

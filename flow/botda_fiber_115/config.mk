@@ -102,6 +102,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The grade's hook first places the chain ports' buffers at their pins, so
 # that a neighbour sees only the channel's wire on a chain net.
 export POST_CTS_TCL           = flow/botda_fiber_115/post_cts.tcl
+export READ_SKEW_MARGIN       = 0.10
 
 # Extraction at the fast corner takes up to 0.06 ns of hold off what the
 # global route estimates, at the SRAM inputs and the ADC pins, so hold repair
