@@ -206,3 +206,46 @@ GR-6  The grade's timing drew more spine logic  The grade's top is placed at a d
       channels beside the north SRAM                                                     drc checks of sign-off, run r17
       overflowed at global route.
 ===== ========================================= ======================================== ================================
+
+7 Release 2.1, area and power recovery
+======================================
+
+Release 2.1 recovers area and power in the 115 MHz grade with the same
+function, boundary and limits (plan, section 15). The following table gives
+the findings of the job, each with its decision and the test or run that
+covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Decision                                 Covered by
+===== ========================================= ======================================== ================================
+GS-1  The packet parser's buffer words are      Each word's two bytes are clocked        ``make g115-parser-proof``
+      gated in place of held, so the parser     through a gate each, and the parser is   (induction, fails on a wrong
+      must stay equal to release 2.0's at its   proved equal to release 2.0's at every   enable and a wrong marker),
+      ports from reset.                         output from reset.                       ``make g115-parser-bench``
+                                                                                         (fails on a wrong enable)
+GS-2  The fitter's datapath is already gated    No gate is added in the fitter, and no   Unit table of run r18 (every
+      and runs every cycle of a bin during a    gate is put behind a gated clock.        gate's clock comes from the
+      drain.                                                                             root)
+GS-3  A gate's stuck-at-0 mutant leaves its     The mutants run through the locked top   ``make g115-gate-mutants``: the
+      bytes at their reset value, which the     bench and a unit bench of the parser.    top bench kills 378 of 384 and
+      locked cases cannot see where they write  The 6 that the locked cases cannot       leaves 6 stuck-at-0 (a listed
+      zero bytes.                               reach stay listed against them.          miss), the unit bench kills 384
+GS-4  The new gated clocks need an equivalence  The spine's synthesized netlist is       ``make
+      proof with the control rule on, and the   proved with the rule on. The routed top  g115-equivalence-control-fault``
+      top's lockup latches have no partner in   keeps the rule off, with the checker's   (two broken gates found);
+      the RTL.                                  verdict listed.                          the top's verdict in run r18
+GS-5  Release 2.0's top had no verdict from     The check ran again alone to a verdict.  ``make g115-drc-extra`` on 2.0's
+      the DRC with the kit's extra rules.                                                GDS: 0 markers of 862 rules,
+                                                                                         run r18
+GS-6  The repair after placement gave every     Shared tie nets are kept whole.          Floorplan and placement logs of
+      shared tie pin its own cell again.                                                 run r18 (166 and 88 ties)
+GS-7  The word gates behind trees of their own  Gates of up to 8 registers stand at      Flat skew and spine match of
+      got two to six buffers each and raised    their registers and drive them as tree   run r18
+      the spine's skew to 0.46 ns.              leaves (plan, section 15.3).
+GS-8  The grade's partition tree clocked its    The leaf drivers of those registers are  Flat timing of run r18 (sum
+      sum bank read registers only 0.04 to      one size smaller. A leaf buffer was      bank read class)
+      0.08 ns after their SRAM, and the read    tried and raised the flat skew to 0.396
+      closed at +0.170 ns.                      ns.
+GS-9  ``make ci`` must cover release 2.1 and    The grade's CI steps build 2.1 and run   Step times of a CI run on a
+      its step times are recorded.              the parser's proof and bench.            clean clone, run r18
+===== ========================================= ======================================== ================================

@@ -878,19 +878,19 @@ routed netlists and its sign-off power tables, and attributes each unnamed
 cell to the unit that its output reaches first. Release 2.0 (run r17) gives
 the figures below at the workload, typical corner.
 
-========================================= ============ ========== =======
-Item                                      Cells        Area, um2  Power
-========================================= ============ ========== =======
-Partition, all standard cells                47,336 (a)   363,548  28.86 mW
-Partition, ``u_fft``                           8,249      111,589   8.90 mW
-Partition, tie cells at the SRAM pins          1,034        7,504   0
-Partition, clock tree                            712        8,932   4.22 mW
-Top without partitions                            --      529,707  33.26 mW
-Spine, ``u_axis_rx`` (1,024 buffer flops)      4,700       97,669   5.40 mW
-Spine, fitter clock domain (1,502 flops)          --           --  11.01 mW
-Spine, root clock tree                           522           --   5.13 mW
-Strip                                             --           -- 148.71 mW
-========================================= ============ ========== =======
+========================================= ========== ========== ==========
+Item                                      Cells      Area, um2  Power, mW
+========================================= ========== ========== ==========
+Partition, all standard cells (a)         47,336     363,548    28.86
+Partition, ``u_fft``                      8,249      111,589    8.90
+Partition, tie cells at the SRAM pins     1,034      7,504      0
+Partition, clock tree                     712        8,932      4.22
+Top without partitions                    --         529,707    33.26
+Spine, ``u_axis_rx`` (1,024 buffer flops) 4,700      97,669     5.40
+Spine, fitter clock domain (1,502 flops)  --         --         11.01
+Spine, root clock tree                    522        --         5.13
+Strip                                     --         --         148.71
+========================================= ========== ========== ==========
 
 (a) with filler and tap cells; the area column holds standard cells alone.
 
@@ -929,3 +929,49 @@ three table multipliers synthesize to 36,157 um2, and eight constant
 products chosen by the branch index to 51,641 um2 (43% more), so the
 table multipliers stay. Sizing recovery on paths with slack was not taken,
 because 99% of the partition's logic area is already at the smallest drive.
+
+15.3 Layout
+-----------
+
+Both levels keep release 2.0's flow, with four steps of the grade's own:
+
+* Shared SRAM ties. The floorplan's tie repair gives every tied SRAM pin its
+  own cell. The grade's floorplan hook lets up to 8 neighbouring pins of
+  one SRAM and level (within 50 um along the edge) share a cell, and keeps
+  the shared nets whole, since the repair after placement would split them
+  again. The partition goes from 1,038 tie cells to 166 and the top from
+  504 to 88.
+* Word gates at their registers. Global placement put the top's small
+  gates a median 80 um and up to 525 um from their registers. After scan
+  stitching each gate with at most 16 registers moves to their centroid
+  (then a median 9 um away), and detailed placement legalizes it.
+* Word gates as tree leaves. Given trees of their own, the 128 word gates
+  got two to six buffers each (some 450 in all), and the spine's skew at
+  global route rose from 0.24 to 0.46 ns. A gate with at most 8 registers
+  now drives them directly, as a leaf buffer would, and the spine's tree
+  takes the gate as a sink.
+* Longer delay chains. The grade's partition is clocked later than release
+  2.0's (1.63 ns against 1.20 ns mean at the slow corner, with 507 clock
+  buffers in place of 712), so the spine's taps need more delay. Four
+  buffers left the band's registers 0.30 ns early, so a chain may hold up
+  to 8, and the trim after routing sizes its last four, because sizing all
+  eight would take 65,536 trials.
+
+The top's placement density comes from the two channels beside the north
+SRAM, which carry all vertical wire between the spine's body and the north
+band. Global routes at three densities gave the following.
+
+======================================== ======= ======= =======
+Placement density                        0.72    0.76    0.80
+======================================== ======= ======= =======
+Gcells over capacity in the channels     271     284     184
+Tracks over capacity in the channels     977     880     650
+Cells in the north band                  2,307   2,206   2,055
+Setup slack, slow, global route          +0.227  +0.346  +0.544 ns
+Skew, slow, global route                 0.314   0.330   0.385 ns
+======================================== ======= ======= =======
+
+The top is placed at 0.80, which keeps the most logic in the spine's body
+and leaves the channels least crowded. The skew at global route includes
+the band tap's offset against the spine tap, which the trim after routing
+takes out (0.282 ns after the trim).
