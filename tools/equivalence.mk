@@ -8,6 +8,9 @@ EQUIVALENCE_NETLIST ?= build/botda_fiber/synth.v
 EQUIVALENCE_STAGES  ?= build/botda_fiber/synth_stages
 EQUIVALENCE_RUN     ?= synth
 EQUIVALENCE_DESIGN  ?= designs/botda_fiber.json
+# A release whose layout needs its own job names it by FIBER_EQUIVALENCE_VARIANT.
+FIBER_EQUIVALENCE_VARIANT ?=
+FIBER_EQUIVALENCE_JOB     ?= tools/eqcheck/botda_fiber$(FIBER_EQUIVALENCE_VARIANT).yaml
 
 EQCHECK_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_CELLS  = $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -32,7 +35,7 @@ equivalence-fiber:
 	cp $(EQCHECK_CELLS) $$work/in/stdcell.lib; \
 	cp $(EQCHECK_SRAM) $$work/in/sram.lib; \
 	cp -r $(EQUIVALENCE_STAGES) $$work/in/stages; \
-	cp tools/eqcheck/botda_fiber.yaml $$work/job.yaml; \
+	cp $(FIBER_EQUIVALENCE_JOB) $$work/job.yaml; \
 	cd $$work; \
 	eqcheck --config job.yaml
 
