@@ -1,9 +1,12 @@
 # ------------------------------------------------------------------------------
 # table.mk : cells, area and power of the grade by unit
 # ------------------------------------------------------------------------------
-# Release 2.0 is read from its snapshot and the current build from the grade's
-# folders and last sign-off runs. The current side is tabulated and compared
-# only when its netlists exist. Included after release20.mk.
+# Release 2.0 is read from a folder that holds its routed netlists and
+# sign-off power tables (fiber/ and top/, each with final.v, instances.tsv
+# and report.json), copied from a build of its commit 4bf0ab7 and its
+# sign-off runs, and the current build from the grade's folders and last
+# sign-off runs. The current side is tabulated and compared only when its
+# netlists exist.
 
 G115_TABLE      = $(G115)/table
 G115_TABLE_CPUS ?= 12
@@ -14,7 +17,7 @@ G115_TABLE_LEFS  = $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEW)/lef/$(SRAM_NAM
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-G115_TABLE_BASE_DIR               ?= /var/cache/botda/r17data
+G115_TABLE_BASE_DIR               ?= build/release20_table
 G115_TABLE_BASE_LABEL             ?= 2.0
 G115_TABLE_BASE_PARTITION_NETLIST ?= $(G115_TABLE_BASE_DIR)/fiber/final.v
 G115_TABLE_BASE_PARTITION_POWER   ?= $(G115_TABLE_BASE_DIR)/fiber/instances.tsv
