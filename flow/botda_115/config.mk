@@ -29,6 +29,7 @@ export TIE_SHARE_SPAN     = 50
 export POST_GLOBAL_PLACE_TCL = flow/botda_115/post_global_place.tcl
 export GATE_PLACE_LOADS      = 16
 export CTS_GATE_LEAF_LOADS   = 8
+export CTS_GATE_LEAF_BUFFER  = sg13g2_buf_4
 
 # The grade's partition is clocked about 0.4 ns later than release 2.0's, and
 # four buffers at the band's tap left its registers 0.30 ns early.

@@ -38,18 +38,26 @@ set_dont_touch [get_cells $trunk_cells]
 # insertion delay and balances them against the free registers. Built in one
 # call, the gated registers came out up to 0.9 ns later than the rest.
 #
-# A gate with at most CTS_GATE_LEAF_LOADS registers is a leaf of the tree
-# itself: it stands at their middle (gate_place.tcl) and drives them without
-# buffers. Given trees of their own, the packet buffer's 128 word gates got two
-# to six buffers each, and the spine's skew rose from 0.24 to 0.46 ns.
+# A gate with at most CTS_GATE_LEAF_LOADS registers drives them through one
+# leaf buffer (CTS_GATE_LEAF_BUFFER) at the gate, which stands at their
+# middle (gate_place.tcl). Given trees of their own, the packet buffer's 128
+# word gates got two to six buffers each, and the spine's skew rose from 0.24
+# to 0.46 ns. Driven by the gate alone, their registers saw edges of 259 ps
+# at the typical corner, over sign-off's 150 ps.
 set gated_nets {}
 set leaf_gates 0
 foreach tap $spine_taps {
   foreach iterm [[$block findNet clk_tap_${tap}_out] getITerms] {
-    set master [[$iterm getInst] getMaster]
+    set gate   [$iterm getInst]
+    set master [$gate getMaster]
     if {[string match sg13g2_*lgcp* [$master getName]]} {
-      set net [[[$iterm getInst] findITerm GCLK] getNet]
+      set net [[$gate findITerm GCLK] getNet]
       if {[llength [$net getITerms]] - 1 <= $::env(CTS_GATE_LEAF_LOADS)} {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$gate getLocation] x y
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(CTS_GATE_LEAF_BUFFER) \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name gate_leaf -net_name gate_leaf
         incr leaf_gates
         continue
       }
@@ -57,7 +65,8 @@ foreach tap $spine_taps {
     }
   }
 }
-utl::info FLW 985 "[llength $gated_nets] gated clock nets below the spine's tap, $leaf_gates gates as leaves."
+detailed_placement
+utl::info FLW 985 "[llength $gated_nets] gated clock nets below the spine's tap, $leaf_gates gates with a leaf buffer."
 
 clock_tree_synthesis -clk_nets $gated_nets {*}$::env(CTS_ARGS)
 clock_tree_synthesis -clk_nets $tap_nets {*}$::env(CTS_ARGS)
