@@ -28,19 +28,19 @@ botda13,synth_cells,23703
 botda13,timed_endpoints,25453
 botda13,wire_length_um,1.57593e+06
 botda_115,bench_fit_cycles_per_bin,8
-botda_115,cell_area_um2,529707
+botda_115,cell_area_um2,502427
 botda_115,core_area_um2,8.65013e+06
 botda_115,die_area_um2,9.3229e+06
 botda_115,excepted_endpoints,8414
 botda_115,exceptions,6
-botda_115,hold_slack_ns,0.128595
+botda_115,hold_slack_ns,0.146846
 botda_115,max_delays_ns,8.6957
 botda_115,period_ns,8.6957
-botda_115,power_mw,148.709
-botda_115,setup_slack_ns,1.22359
-botda_115,synth_cells,24880
-botda_115,timed_endpoints,25957
-botda_115,wire_length_um,1.60015e+06
+botda_115,power_mw,140.884
+botda_115,setup_slack_ns,0.351295
+botda_115,synth_cells,21956
+botda_115,timed_endpoints,26213
+botda_115,wire_length_um,1.38084e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
@@ -70,19 +70,19 @@ botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
 botda_fiber,wire_length_um,950605
 botda_fiber_115,bench_updates_per_cycle,1
-botda_fiber_115,cell_area_um2,363548
+botda_fiber_115,cell_area_um2,351910
 botda_fiber_115,core_area_um2,581018
 botda_fiber_115,die_area_um2,1.74305e+06
 botda_fiber_115,excepted_endpoints,5278
 botda_fiber_115,exceptions,6
-botda_fiber_115,hold_slack_ns,0.107436
+botda_fiber_115,hold_slack_ns,0.095291
 botda_fiber_115,max_delays_ns,8.6957
 botda_fiber_115,period_ns,8.6957
-botda_fiber_115,power_mw,28.8627
-botda_fiber_115,setup_slack_ns,0.245886
-botda_fiber_115,synth_cells,19107
+botda_fiber_115,power_mw,28.4248
+botda_fiber_115,setup_slack_ns,0.177719
+botda_fiber_115,synth_cells,18739
 botda_fiber_115,timed_endpoints,16213
-botda_fiber_115,wire_length_um,990526
+botda_fiber_115,wire_length_um,942603
 botda_fiber_eco,bench_updates_per_cycle,1
 botda_fiber_eco,cell_area_um2,357981
 botda_fiber_eco,core_area_um2,581018
