@@ -28,19 +28,19 @@ botda13,synth_cells,23703
 botda13,timed_endpoints,25453
 botda13,wire_length_um,1.57593e+06
 botda_115,bench_fit_cycles_per_bin,8
-botda_115,cell_area_um2,502427
+botda_115,cell_area_um2,505779
 botda_115,core_area_um2,8.65013e+06
 botda_115,die_area_um2,9.3229e+06
 botda_115,excepted_endpoints,8414
 botda_115,exceptions,6
-botda_115,hold_slack_ns,0.146846
+botda_115,hold_slack_ns,0.150787
 botda_115,max_delays_ns,8.6957
 botda_115,period_ns,8.6957
-botda_115,power_mw,140.884
-botda_115,setup_slack_ns,0.351295
+botda_115,power_mw,140.226
+botda_115,setup_slack_ns,0.353361
 botda_115,synth_cells,21956
 botda_115,timed_endpoints,26213
-botda_115,wire_length_um,1.38084e+06
+botda_115,wire_length_um,1.39092e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
