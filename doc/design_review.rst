@@ -239,9 +239,10 @@ GS-5  Release 2.0's top had no verdict from     The check ran again alone to a v
                                                                                          run r18
 GS-6  The repair after placement gave every     Shared tie nets are kept whole.          Floorplan and placement logs of
       shared tie pin its own cell again.                                                 run r18 (166 and 88 ties)
-GS-7  The word gates behind trees of their own  Gates of up to 8 registers stand at      Flat skew and spine match of
-      got two to six buffers each and raised    their registers and drive them as tree   run r18
-      the spine's skew to 0.46 ns.              leaves (plan, section 15.3).
+GS-7  The word gates behind trees of their own  Gates of up to 8 registers stand at      Flat skew and spine match, and
+      got two to six buffers each and raised    their registers and drive them through   sign-off's clock slew item
+      the spine's skew to 0.46 ns; alone, a     one leaf buffer at the gate (plan,       (259 ps before the buffer),
+      gate gave its registers 259 ps edges.     section 15.3).                           run r18
 GS-8  The grade's partition tree clocked its    The leaf drivers of those registers are  Flat timing of run r18 (sum
       sum bank read registers only 0.04 to      one size smaller. A leaf buffer was      bank read class)
       0.08 ns after their SRAM, and the read    tried and raised the flat skew to 0.396

@@ -437,9 +437,9 @@ to 0.766 ns at the fast one.
 
 The spare groups keep their count and mix: 27 groups of 19 cells in the
 top, 20 in the spine and 7 in the north band, in the places that release
-1.1 gave them (section 8 and the README's picture), and the partition's 16
-groups as release 1.2 left them. The top's groups stand at the following
-places, lower left corners, in um.
+1.1 gave them (section 8, and the release notes, section 5), and the
+partition's 16 groups as release 1.2 left them. The top's groups stand at
+the following places, lower left corners, in um.
 
 ================= ===================================================
 Groups            Places
@@ -654,3 +654,23 @@ manifest names release 2.0 and the commit. In run r17 it held 31 files from
 the release run's clean clone (commit 4bf0ab7), and its constraints read
 alone gave every slack within 6 ps of sign-off's, against 87 ps allowed in
 functional mode and 400 ps in shift.
+
+13.8 Release 2.1
+----------------
+
+Release 2.1 takes the place of release 2.0 in the grade with the same
+ports, pin shapes, pin order, outlines, port budgets and constraints, so
+every subsection above holds for it, and ``make g115-signoff`` and ``make
+g115-handoff`` build it in place of release 2.0. The following differs for
+integration:
+
+* The partition's registers are clocked later behind its clock pin
+  (mean 1.63 ns at the slow corner against 1.20 ns), which its timing views
+  carry. The top's delay chains match the spine to it, and the strip's
+  insertion delay is 2.396 ns (run r18).
+* The packet parser's buffer words are clock-gated. They keep their
+  asynchronous reset, so the interface specification's reset section holds
+  as it is.
+* The strip draws 140.23 mW at the workload, typical corner, against
+  148.71 mW (run r18).
+* The hand-off's manifest names release 2.1 and its commit.

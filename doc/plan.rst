@@ -945,10 +945,12 @@ Both levels keep release 2.0's flow, with four steps of the grade's own:
   gates a median 80 um and up to 525 um from their registers. After scan
   stitching each gate with at most 16 registers moves to their centroid
   (then a median 9 um away), and detailed placement legalizes it.
-* Word gates as tree leaves. Given trees of their own, the 128 word gates
-  got two to six buffers each (some 450 in all), and the spine's skew at
-  global route rose from 0.24 to 0.46 ns. A gate with at most 8 registers
-  now drives them directly, as a leaf buffer would, and the spine's tree
+* Word gates with one leaf buffer. Given trees of their own, the 128 word
+  gates got two to six buffers each (some 450 in all), and the spine's skew
+  at global route rose from 0.24 to 0.46 ns. Driving their 8 registers
+  alone, a gate gave them edges of 259 ps at the typical corner, over
+  sign-off's 150 ps. Each gate with at most 8 registers now drives them
+  through one ``sg13g2_buf_4`` placed at the gate, and the spine's tree
   takes the gate as a sink.
 * Longer delay chains. The grade's partition is clocked later than release
   2.0's (1.63 ns against 1.20 ns mean at the slow corner, with 507 clock
@@ -974,4 +976,4 @@ Skew, slow, global route                 0.314   0.330   0.385 ns
 The top is placed at 0.80, which keeps the most logic in the spine's body
 and leaves the channels least crowded. The skew at global route includes
 the band tap's offset against the spine tap, which the trim after routing
-takes out (0.282 ns after the trim).
+takes out: the routed strip's flat skew is 0.177 ns (run r18).

@@ -751,7 +751,7 @@ def rst_table(header, rows, title=None):
         text = [row[0].ljust(widths[0])] + [value.rjust(width) for value, width in zip(row[1:], widths[1:])]
         return "  ".join(text).rstrip()
 
-    lines = [rule, line(cells[0]), rule] + [line(row) for row in cells[1:-1]] + [rule, line(cells[-1]), rule]
+    lines = [rule, line(cells[0]), rule] + [line(row) for row in cells[1:]] + [rule]
     if title:
         lines = [title, ""] + lines
     return "\n".join(lines) + "\n"
