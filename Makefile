@@ -319,18 +319,24 @@ CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber ea
 # Mutant draws need more cores than the rest of the steps.
 CI_SIGNOFF_CORES ?= 8
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The steps are not declared phony here, so that a step named without a rule
+# fails instead of passing.
+.PHONY: ci
 
 # Every step runs in turn, whatever failed before it, and the last line counts
 # them. The steps run one at a time because the layout flow takes its stages
-# as separate goals.
+# as separate goals. A step's time runs from the end of the step before it, so
+# a failed step's time is counted in the next step that passes.
 ci:
 	@rm -rf $(CI)/steps
 	@mkdir -p $(CI)/steps
+	@date +%s > $(CI)/steps.start
 	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 -k $(addprefix $(CI)/steps/,$(CI_STEPS))
-	@failed=0; \
+	@failed=0; last=$$(cat $(CI)/steps.start); \
 	for step in $(CI_STEPS); do \
-	  if [ ! -f $(CI)/steps/$$step ]; then echo "CI step $$step failed"; failed=$$((failed + 1)); fi; \
+	  if [ ! -f $(CI)/steps/$$step ]; then echo "CI step $$step failed"; failed=$$((failed + 1)); \
+	  else done_at=$$(stat -c %Y $(CI)/steps/$$step); \
+	    echo "CI step $$step passed, $$((done_at - last)) s"; last=$$done_at; fi; \
 	done; \
 	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0

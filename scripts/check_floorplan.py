@@ -696,9 +696,27 @@ def check_layers(report, layout, library, variables, targets):
 # Main
 # =============================================================================
 
-def run(arguments):
-    with open(arguments.targets, "rb") as handle:
+def load_targets(path, seen=()):
+    """Targets of a file; one that names a base takes the base's tables and
+    replaces the keys that it gives itself."""
+    path = os.path.abspath(path)
+    if path in seen:
+        raise CheckError(f"{path} names itself as a base")
+    with open(path, "rb") as handle:
         targets = tomllib.load(handle)
+    base = targets.pop("base", None)
+    if base is None:
+        return targets
+    merged = load_targets(os.path.join(os.path.dirname(path), base), seen + (path,))
+    for section, values in targets.items():
+        if not isinstance(values, dict) or not isinstance(merged.get(section), dict):
+            raise CheckError(f"{path}: [{section}] is no table of the base")
+        merged[section] = {**merged[section], **values}
+    return merged
+
+
+def run(arguments):
+    targets = load_targets(arguments.targets)
     variables = flow_settings(arguments.config)
 
     library = Library()

@@ -63,3 +63,57 @@ def test_sparse_layout_misses_the_frozen_band(tmp_path):
     status, output = run_check(CASES / "placed_good.def", tmp_path, frozen=True)
     assert status == 1, output
     assert "FAIL  utilization" in output
+
+
+# A grade's own targets name the base and replace its band alone.
+def run_grade_check(tmp_path, grade_targets):
+    base = (ROOT / "scripts" / "floorplan_targets.toml").read_text()
+    (tmp_path / "base.toml").write_text(base)
+    grade = tmp_path / "grade" / "targets.toml"
+    grade.parent.mkdir()
+    grade.write_text(grade_targets)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(CASES / "placed_good.def"),
+         "--config", str(CASES / "config.mk"),
+         "--targets", str(grade)],
+        capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+def test_grade_band_replaces_the_base_band(tmp_path):
+    status, output = run_grade_check(
+        tmp_path, 'base = "../base.toml"\n[utilization]\ntarget_pct = 0.5\nband_pct = 1.0\n')
+    assert status == 0, output
+    assert "PASS  utilization  0.1% (band -0.5 to 1.5% at RTL freeze)" in output
+    assert "4 SRAMs, north R0, south MX, flush" in output
+
+
+def test_grade_band_misses_where_the_layout_is_outside(tmp_path):
+    status, output = run_grade_check(
+        tmp_path, 'base = "../base.toml"\n[utilization]\ntarget_pct = 48.6\nband_pct = 3.0\n')
+    assert status == 1, output
+    assert "FAIL  utilization  0.1% (band 45.6 to 51.6% at RTL freeze)" in output
+
+
+def test_missing_base_fails(tmp_path):
+    status, output = run_grade_check(tmp_path, 'base = "../absent.toml"\n')
+    assert status == 2, output
+    assert "could not run" in output
+
+
+def test_grade_table_unknown_to_the_base_fails(tmp_path):
+    status, output = run_grade_check(tmp_path, 'base = "../base.toml"\n[utilisation]\ntarget_pct = 48.6\n')
+    assert status == 2, output
+    assert "[utilisation] is no table of the base" in output
+
+
+def test_release21_targets_keep_the_base_apart_from_the_band():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+    base = check_floorplan.load_targets(ROOT / "scripts" / "floorplan_targets.toml")
+    grade = check_floorplan.load_targets(ROOT / "flow" / "botda_fiber_115" / "floorplan_targets.toml")
+    assert grade["utilization"]["target_pct"] == 48.6
+    assert grade["utilization"]["band_pct"] == 3.0
+    grade["utilization"] = base["utilization"]
+    assert grade == base

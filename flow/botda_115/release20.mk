@@ -281,6 +281,7 @@ ci-g115-flow:
 	  EQUIVALENCE_STAGES=$(G115_FIBER)/synth_stages EQUIVALENCE_RUN=g115_global_place FIBER_EQUIVALENCE_VARIANT=21
 	signoff run signoff/botda_fiber_115.toml --early $(G115_FIBER)/global_place.def --out $(G115_CI)/early_fiber
 	python3 scripts/check_floorplan.py --def $(G115_FIBER)/global_place.def --config $(G115_FIBER_FLOW)/config.mk \
+	  --targets $(G115_FIBER_FLOW)/floorplan_targets.toml \
 	  --report $(G115_FIBER)/reports/floorplan_check.txt
 
 ci-g115-early-top: $(G115_CI)/botda/synth.v
