@@ -247,6 +247,14 @@ GS-8  The grade's partition tree clocked its    The leaf drivers of those regist
       sum bank read registers only 0.04 to      one size smaller. A leaf buffer was      bank read class)
       0.08 ns after their SRAM, and the read    tried and raised the flat skew to 0.396
       closed at +0.170 ns.                      ns.
-GS-9  ``make ci`` must cover release 2.1 and    The grade's CI steps build 2.1 and run   Step times of a CI run on a
-      its step times are recorded.              the parser's proof and bench.            clean clone, run r18
+GS-9  ``make ci`` must cover release 2.1 and    The grade's CI steps build 2.1 and run   Step times of a CI run alone on
+      its step times are recorded.              the parser's proof and bench, and CI     a clean clone, run r19 (20
+                                                prints each step's time.                 steps, 1,850 s)
+GS-10 The floorplan check's band of 49 to 55%   Release 2.1 takes a band of its own,     ``tests/test_check_floorplan.py``
+      at global placement, set at the RTL       45.6 to 51.6%, centred on its figure at  (a grade's band misses a layout
+      freeze, failed release 2.1's smaller      its RTL freeze. The routed ceiling of    outside it), CI step
+      partition (48.6%), and CI's               52.0% stays with the run record.         ``g115-flow``, run r19
+      ``g115-flow`` step with it.
+GS-11 A CI step named without a rule passed,    The steps are no longer declared         ``make ci`` with a step of no
+      since every step was declared phony.      phony, so make stops on such a step.     rule fails, run r19
 ===== ========================================= ======================================== ================================

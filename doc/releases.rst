@@ -34,7 +34,8 @@ both levels (implementation plan, section 15; run r18). Its commit is
   and hold +0.116 ns.
 
 Both levels gave SIGNOFF PASS under the locked 115 MHz limits with the
-release bars (run r18). The README's targets table gives the release's
+release bars (run r18), and again in one clean, uninterrupted release run
+at commit 78d9e8c with the same figures and GDS (run r19). The README's targets table gives the release's
 figures.
 
 .. image:: images/botda21_scan_clock.png
