@@ -247,6 +247,10 @@ is read at any other time, so at most one bank is read in a cycle.
 A last-frame tag travels with the data from the FIR to the accumulator. The
 window ends when the last write of its last shot has been done.
 
+The single-port derivative (release 3.0) keeps the sum index and every
+figure at the ports, but holds the sums in two banks of 64-bit words, a tone
+pair a word, as section 10 describes.
+
 4.5 Clear, window, wait and drain
 ---------------------------------
 
@@ -706,3 +710,100 @@ Fiber beyond 3.56 km is not covered by the 115 MHz grade. The neighbours'
 port delays (3.8 ns on the ADC bus and trigger, 4.8 ns on the streams) are
 the same in nanoseconds in both grades, so the 115 MHz grade leaves the
 block less of each period at its ports.
+
+10 Single-port derivative (release 3.0)
+========================================
+
+Release 3.0 is a derivative of release 2.1 at 105 MHz (period 9.5238 ns)
+with the same function at every port, in which each partition holds its
+4,096 sums in two single-port memories of 1,024 words of 64 bits in place of
+four two-port memories of 1,024 words of 32 bits. Sections 1 to 8 hold for
+it, with the sum banks of this section in place of the bank organization of
+sections 4.4 and 4.5. Every output of the partition is the same in every
+cycle as release 2.1's for the same inputs from reset: the clear, the
+window's close, the drain latency of section 5.3 and the flits are the same.
+
+10.1 Bank organization
+----------------------
+
+Sum index ``bin * 8 + tone`` holds a 32-bit unsigned sum, as in section 4.4.
+
+============ ==========================================================
+Field        Value
+============ ==========================================================
+Bank         ``tone[1]`` (bank 0 holds tones 0, 1, 4, 5; bank 1 tones 2, 3, 6, 7)
+Word         ``{bin[8:0], tone[2]}``
+Half         ``tone[0]``: the even tone in bits 31 to 0, the odd tone in bits 63 to 32
+============ ==========================================================
+
+A word therefore holds a tone pair, ``{0, 1}`` or ``{4, 5}`` in bank 0 and
+``{2, 3}`` or ``{6, 7}`` in bank 1. Each bank has one port, which reads or
+writes one whole word in a cycle. A bank is accessed at most once in a
+cycle, and only by the accumulation, the clear and the drain below. Both
+memory enables are held low while ``test_mode`` is 1.
+
+10.2 Accumulation
+-----------------
+
+The FFT delivers the tones of a frame in 8 consecutive cycles, slots 0 to
+7, as tones 0, 7, 4, 3, 2, 5, 6, 1 (the order of section 4.2), and the next
+frame's slot 0 comes 8 cycles after this frame's at the earliest. The first
+tone of each pair to arrive (tones 0, 7, 4 and 3) is held until the second
+(tones 2, 5, 6 and 1, that is, the tones whose bits 1 and 0 differ). When
+the second arrives, the pair's word is read (edge E0), the read data is
+registered at the memory's pins (E1), both halves are added to their tones'
+powers, each modulo 2^32, and registered (E2), and the word is written
+(E3).
+
+====== ===== ====== ===================== ==================
+Pair   Bank  Read   Write                 Held from slot
+====== ===== ====== ===================== ==================
+2, 3   1     4      7                     3 (tone 3)
+4, 5   0     5      8                     2 (tone 4)
+6, 7   1     6      9                     1 (tone 7)
+0, 1   0     7      10                    0 (tone 0)
+====== ===== ====== ===================== ==================
+
+Bank 1 is accessed in slots 4, 6, 7 and 9 and bank 0 in slots 5, 7, 8 and
+10, so the next frame's reads, in its slots 4 and later (slot 12 or later of
+this frame), meet no access of this frame. A frame of a bin that is not
+accumulated reads nothing. One update, the power of one tone, enters the
+sums in every cycle of a shot's accumulated frames, as in release 2.1, and
+no bypass is needed. The window's last write is the write of the pair
+``{0, 1}`` at E3 of tone 1, the edge at which release 2.1 writes tone 1, so
+the window closes in the same cycle.
+
+10.3 Clear
+----------
+
+After every reset both banks write zero to their 1,024 words in parallel,
+one word a cycle, which takes 1,024 cycles as in section 4.5, and the first
+window opens in the same cycle as in release 2.1.
+
+10.4 Drain
+----------
+
+The drain sends one header flit and then the sums of bins 0 to ``BINS`` in
+index order, one for each credit, as in section 4.5. Each sum is read at the
+edge at which its flit takes its credit (E0), so that every sum, the second
+of a word too, reaches the fitter's input register 6 edges later (section
+5.3): the word's read data is registered at the memory's pins at E1, and a
+4:1 multiplexer chooses bank and half between that register and the
+inner-edge output register at E2. A word is thus read once for each half,
+the even tone first.
+
+A word's zero is written at the edge after its second read (E1 of the odd
+tone's read). In index order the banks take turns by pairs (tones 0 and 1
+in bank 0, 2 and 3 in bank 1, 4 and 5 in bank 0, 6 and 7 in bank 1), so at
+that edge only the other bank can be read, and the same bank's next read
+falls two credits later at the earliest. This holds with any pattern of
+credit stalls, since a stall only delays the next read.
+
+10.5 Reads a window
+-------------------
+
+In a window of ``S`` shots that sends ``N`` sums (``N = 8 (BINS + 1)``),
+each bank is read ``S N / 4`` times by the accumulation (half of each shot's
+``N / 2`` pair reads) and ``N / 2`` times by the drain, ``S N / 4 + N / 2``
+in all, and written ``S N / 4`` times by the accumulation and ``N / 4``
+times by the drain, besides the clear.
