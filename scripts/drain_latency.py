@@ -308,6 +308,7 @@ def report_lines(mode, inputs, pattern, fitter, results):
 # =============================================================================
 
 def main():
+    global SUM_RAM
     parser = argparse.ArgumentParser(description="Drain latency from outer partition sum SRAM to fitter input.")
     modes = parser.add_subparsers(dest="mode", required=True)
     rtl = modes.add_parser("rtl")
@@ -319,7 +320,10 @@ def main():
         mode.add_argument("--report")
         mode.add_argument("--liberty", action="append", help="Liberty read as library cells (repeatable)")
         mode.add_argument("--fitter-input", default=FITTER_INPUT, help="register name pattern (regex)")
+        mode.add_argument("--sum-ram", default=None, help="sum bank macro whose read data starts the path")
     arguments = parser.parse_args()
+    SUM_RAM = arguments.sum_ram or SUM_RAM
+
 
     try:
         liberty_files = [existing(path) for path in arguments.liberty or default_liberty()]

@@ -12,6 +12,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "drain_latency.py"
 WORK = ROOT / "build" / "drain_latency"
+SINGLE_PORT_RAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 
 def run(*arguments):
@@ -43,6 +44,15 @@ def test_rtl_passes(design):
     assert "E6  u_spine.u_fitter.input_sum_q" in output
 
 
+def test_single_port_rtl_passes():
+    result, output = run("rtl", "--design", "designs/botda_sp.json", "--sum-ram", SINGLE_PORT_RAM,
+                         "--report", WORK / "rtl_botda_sp.txt")
+    assert result.returncode == 0, output
+    for partition in ("u_fiber0", "u_fiber3"):
+        assert partition_line(output, partition) == f"{partition}  PASS  6 edges on 64 paths"
+    assert f"E0  u_fiber0.u_accum.g_bank[1].u_ram.u_sram (A_DOUT)" in output
+
+
 # =============================================================================
 # Padded input
 # =============================================================================
@@ -69,9 +79,38 @@ def test_rtl_spine_register_fails():
         assert partition_line(output, partition) == f"{partition}  FAIL  7 edges on 128 paths"
 
 
+def test_single_port_read_register_fails():
+    text = (ROOT / "rtl" / "sp" / "fiber_accum.sv").read_text()
+    text = replace_once(text, "  logic [63:0] read_data_q [2];\n",
+                        "  logic [63:0] read_data_q [2];\n  logic [63:0] extra_data_q [2];\n")
+    text = replace_once(text, "        read_data_q[bank] <= '0;\n",
+                        "        read_data_q[bank] <= '0;\n        extra_data_q[bank] <= '0;\n")
+    text = replace_once(text, "        read_data_q[bank] <= bank_data[bank];\n",
+                        "        extra_data_q[bank] <= bank_data[bank];\n        read_data_q[bank] <= extra_data_q[bank];\n")
+    padded = WORK / "padded_single_port"
+    padded.mkdir(parents=True, exist_ok=True)
+    (padded / "fiber_accum.sv").write_text(text)
+    design = json.loads((ROOT / "designs" / "botda_sp.json").read_text())
+    design["files"] = [str(padded / "fiber_accum.sv") if name == "rtl/sp/fiber_accum.sv" else name
+                       for name in design["files"]]
+    (padded / "botda_sp.json").write_text(json.dumps(design, indent=2))
+
+    result, output = run("rtl", "--design", padded / "botda_sp.json", "--sum-ram", SINGLE_PORT_RAM,
+                         "--report", padded / "report.txt")
+    assert result.returncode == 1, output
+    for partition in ("u_fiber0", "u_fiber3"):
+        assert partition_line(output, partition) == f"{partition}  FAIL  7 edges on 64 paths"
+
+
 # =============================================================================
 # Inputs that can't be checked
 # =============================================================================
+
+def test_single_port_without_its_macro_cannot_run():
+    result, output = run("rtl", "--design", "designs/botda_sp.json", "--report", WORK / "rtl_botda_sp_2p.txt")
+    assert result.returncode == 2, output
+    assert "can't run" in output and "RM_IHPSG13_1P_1024x64_c2_bm_bist" in output
+
 
 def test_missing_partition_netlist_cannot_run():
     result, output = run("netlist", "--top-netlist", WORK / "absent_top.v", "--partition-netlist", WORK / "absent.v")
