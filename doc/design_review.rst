@@ -258,3 +258,33 @@ GS-10 The floorplan check's band of 49 to 55%   Release 2.1 takes a band of its 
 GS-11 A CI step named without a rule passed,    The steps are no longer declared         ``make ci`` with a step of no
       since every step was declared phony.      phony, so make stops on such a step.     rule fails, run r19
 ===== ========================================= ======================================== ================================
+
+8 Release 3.0, the single-port derivative
+=========================================
+
+Release 3.0 holds each partition's sums in two single-port memories (plan,
+section 16). The following table gives the faults found in that plan, each
+with its fix and the test that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Fix                                      Covered by
+===== ========================================= ======================================== ================================
+DR-25 With one port a bank, a pair's word can   A pair's word is read when its second    ``make sp-compare`` (every output
+      be neither read for each tone nor         tone arrives, with the first held up to  of 2.1's partition and the
+      written at E3 of every tone: the reads    7 cycles. Bank 1 reads in slots 4 and 6  derivative's in every cycle),
+      and writes of one frame would meet in a   and writes in 7 and 9, bank 0 reads in   ``make sp-bank-monitor``, locked
+      bank. The drain's zero at E3 of a word's  5 and 7 and writes in 8 and 10. The      partition bench
+      second read meets the same bank's next    drain writes the zero at E1 of the
+      read three credits later.                 second read, when only the other bank
+                                                can be read.
+DR-26 The locked bank monitor binds to the      The derivative's extra bench binds a     ``make sp-bank-monitor``,
+      two-port macro, expects four banks and    monitor of its own to the single-port    ``make sp-bank-monitor-fault``
+      counts one drain read a word, so it       macro: two banks, one access a bank a    (two accesses in one cycle, a
+      cannot judge the derivative.              cycle, S N / 4 + N / 2 reads a bank in   missing drain read)
+                                                a window. The locked monitor stays for
+                                                releases 1.x and 2.x.
+DR-27 The comparison bench needs release 2.1's  2.1's side is a copy made by a script    ``make sp-compare``,
+      partition and the derivative in one       that puts a prefix on every module       ``make sp-compare-fault`` (the
+      build, whose modules have the same        name, the kit's cells and macros aside.  two halves of a word swapped)
+      names.
+===== ========================================= ======================================== ================================

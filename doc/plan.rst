@@ -977,3 +977,138 @@ The top is placed at 0.80, which keeps the most logic in the spine's body
 and leaves the channels least crowded. The skew at global route includes
 the band tap's offset against the spine tap, which the trim after routing
 takes out: the routed strip's flat skew is 0.177 ns (run r18).
+
+16 Release 3.0, the single-port derivative
+==========================================
+
+Release 3.0 is a derivative of release 2.1 for chips that need the block in
+less area. It has release 2.1's function at every port (the interface
+specification, section 10) at 105 MHz, and holds each partition's sums in
+two single-port memories in place of four two-port ones. It is a new
+floorplan at both levels: the partition and the strip keep their heights,
+so that the north and south neighbours abut as before, and both become
+narrower. Releases 1.1 to 2.1 are not changed by it.
+
+16.1 Memories
+-------------
+
+The following table compares the sum memories of one partition.
+
+================================= ===================== =====================
+Item                              Release 2.1           Release 3.0
+================================= ===================== =====================
+Macro                             2P 1024x32            1P 1024x64
+Size, um                          685.49 x 385.37       784.48 x 336.46
+Macros a partition                4                     2
+Macro area a partition, um2       1,056,668             527,893
+Bits a partition                  131,072               131,072
+Ports                             read A, write B       one, read or write
+Access, slow corner, ns           7.30 to 7.71          7.17 to 7.58
+Margin at 9.5238 ns, ns           +0.34                 +0.48
+================================= ===================== =====================
+
+The access figures are the Liberty's clock-to-output range over the output
+loads, and the margin adds the scan flop's setup, a late derate of 5% and
+0.3 ns of uncertainty (scripts/sram_floor.py at 9.5238 ns). The result
+memories of the spine (two 1P 512x64) are unchanged.
+
+16.2 Bank map and schedule
+--------------------------
+
+Bank ``tone[1]``, word ``{bin, tone[2]}`` and half ``tone[0]`` put a tone
+pair into one word. The FFT's tone order (0, 7, 4, 3, 2, 5, 6, 1) brings
+the pairs' second tones in slots 4 to 7, one a cycle, alternately to bank 1
+and bank 0, so the reads of a frame never meet in a bank and each bank has
+two free slots between its reads and its writes (interface specification,
+section 10.2). The first tone of each pair is held in one of four 20-bit
+registers for up to 7 cycles, and the pipeline carries both powers, so the
+E0 to E3 stages grow from 20 to 40 bits of power and from 32 to 64 bits of
+sum. The drain reads each word twice and writes its zero at E1 of the
+second read, when the other bank alone can be read. Each bank's port takes
+the write address in a cycle with a write and the read address otherwise.
+
+16.3 Partition floorplan
+------------------------
+
+One bank lies on the north edge (R0, pins facing south) and one on the
+south edge (MX, pins facing north), both flush with the outline, and the
+logic band between them faces the pins of both. The band is 1,202.04 -
+2 x 336.46 = 529.12 um high. The room beside each bank is placeable and
+carries the clock pin (north) and the ADC bus (south). The chain pins stand
+on the inner and outer edges at band height, each outer pin at the height
+of its inner twin, and the west pair is placed mirrored at the top, as in
+release 2.1.
+
+The width follows from the utilization target of 52% (standard-cell area
+over core area less the banks):
+
+    width = (cell area / 0.52 + 527,893 um2) / 1,202.04 um
+
+Release 2.1's routed partition has 351,910 um2 of standard cells. The
+derivative's accumulator adds some 140 flops and 32 adder bits, and half
+the SRAM tie cells go, so about 359,000 um2 is expected, which gives about
+1,014 um. The outline at RTL freeze is taken from the first full pass and
+given in section 16.7.
+
+16.4 Strip floorplan
+--------------------
+
+The strip keeps release 2.1's order (fiber 0 and fiber 1 mirrored, the
+spine, fiber 2 and fiber 3), its height of 1,360.80 um, its north band,
+port rows and ring, its spine of 850 um and its channels of at most 40 um.
+Only the partition width changes:
+
+    strip width = 4 x partition width + 1,050.72 um
+
+where 1,050.72 um is release 2.1's strip (6,851.04 um) less its four
+partitions. A partition of about 1,014 um gives about 5,107 um and 6.95
+mm2, against 9.32 mm2. The top's placement density is chosen from the
+congestion of the channels beside the spine's north SRAM, as in release
+2.1 (section 15.3).
+
+16.5 Clock, power and test
+--------------------------
+
+The H-tree keeps release 2.1's structure on TopMetal1 and TopMetal2: root
+at the north centre, five taps (one above each partition's clock pin and
+one for the spine), branch buffers midway between their taps, the same
+cells on every branch, and the taps within 100 ps at the slow corner. The
+narrower partitions bring the outer taps about 870 um nearer the root.
+
+The power grid is release 2.1's at both levels: Metal1 rails, Metal5
+straps that cross both banks' Metal4 supply pins, and TopMetal1 straps as
+the partition's supply pins, joined at the top by TopMetal2. The static
+drop limit stays at 1.5% in each level.
+
+Each partition has 4 scan chains and the spine 4, 20 at the top, balanced
+across the levels within 5% of the mean with lockup latches where a chain
+crosses from the spine's tree to a partition's. Both banks' memory enables
+are held low in ``shift``. Each partition has 16 spare groups and the top
+27, placed by query, with groups on the top's south edge where rows allow.
+
+16.6 Targets
+------------
+
+The following table gives the targets of the first full pass.
+
+====================================== =====================================
+Item                                   Target
+====================================== =====================================
+Partition utilization                  52% at global route
+Placed timing, slow corner             within 5% of 9.5238 ns before clock
+                                       trees (scan flops, clock gates, 5%
+                                       OCV and uncertainty in)
+Flat timing, both modes, three corners setup and hold met with extracted
+                                       parasitics
+Drain latency                          6 edges on RTL and routed netlists
+Static IR drop                         1.5% a level
+Workload power, typical                compared with release 1.3's 134.14
+                                       mW, same workload and settings
+====================================== =====================================
+
+16.7 RTL freeze
+---------------
+
+The outlines of both levels are fixed here from the first full pass, with
+their die areas, and later RTL changes need a reason from a report, a
+review or a failing test.
