@@ -48,6 +48,20 @@ def test_header_flag_without_reset_shows_on_a_free_grant(scratch):
     assert "pins_equal" in output or "outputs_equal" in output, output
 
 
+# The same flag in the single-port derivative's accumulator
+@pytest.mark.parametrize("case", ["sp_held", "sp_clocked"])
+def test_single_port_header_flag_without_reset_changes_no_pin(scratch, case):
+    status, output = prove(case, scratch)
+    assert status == 0, output
+    assert f"PROOF {case} PASS: proved by induction" in output
+
+
+def test_single_port_header_flag_without_reset_shows_on_a_free_grant(scratch):
+    status, output = prove("sp_free_grant", scratch)
+    assert status == 1, output
+    assert "PROOF sp_free_grant FAIL: counterexample on" in output
+
+
 # =============================================================================
 # Environment of the miter
 # =============================================================================

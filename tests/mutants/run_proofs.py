@@ -29,7 +29,17 @@ SBY_FAIL = 2
 #             which must give a counterexample
 # chain:      the chain never grants a drain without its request
 # ungated:    a chain copy whose grant ignores the request, which must fail
-CASES = ["held", "clocked", "free_grant", "chain", "ungated"]
+#
+# The sp_ cases repeat held, clocked and free_grant on the single-port
+# derivative's accumulator.
+CASES = ["held", "clocked", "free_grant", "chain", "ungated", "sp_held", "sp_clocked", "sp_free_grant"]
+
+# accumulator source, stand-in models and miter of each variant
+VARIANTS = {
+    "": (RTL / "fiber_accum.sv", PROOFS / "formal_models.v", PROOFS / "accum_miter.sv", "accum_miter"),
+    "sp_": (RTL / "sp" / "fiber_accum.sv", PROOFS / "formal_models_sp.v", PROOFS / "accum_miter_sp.sv",
+            "accum_miter_sp"),
+}
 
 
 def report(case, verdict, detail=""):
@@ -40,10 +50,10 @@ def report(case, verdict, detail=""):
 # Mutant copy
 # =============================================================================
 
-def make_mutant(folder):
+def make_mutant(folder, source):
     """Copy fiber_accum.sv as fiber_accum_mutant with header_pending_q's reset
     assignment removed, and check that exactly that changed."""
-    lines = (RTL / "fiber_accum.sv").read_text().split("\n")
+    lines = source.read_text().split("\n")
 
     assignment = re.compile(r"^\s*header_pending_q\s*<=\s*1'b0;\s*$")
     found = [number for number, line in enumerate(lines) if assignment.match(line)]
@@ -78,24 +88,24 @@ def make_ungated_chain(folder):
 # Proof jobs
 # =============================================================================
 
-def accum_job(case, mutant):
+def accum_job(case, variant, mutant):
+    source, models, miter, top = VARIANTS[variant]
     defines = "-D FREE_GRANT " if case == "free_grant" else ""
     script = [
-        "read_verilog -formal formal_models.v",
-        f"read_slang --top accum_miter {defines}botda_clock_gate.sv fiber_accum.sv fiber_accum_mutant.sv "
-        "accum_miter.sv",
+        f"read_verilog -formal {models.name}",
+        f"read_slang --top {top} {defines}botda_clock_gate.sv fiber_accum.sv fiber_accum_mutant.sv "
+        f"{miter.name}",
     ]
     if case == "clocked":
         flag = "$driver$u_mutant.header_pending_q"
         script += [
-            f"select -assert-count 1 accum_miter/c:{flag}",
-            "cd accum_miter",
+            f"select -assert-count 1 {top}/c:{flag}",
+            f"cd {top}",
             f"connect -port {flag} \\EN 1'1",
             "cd ..",
         ]
-    script += ["prep -top accum_miter", "flatten"]
-    files = [PROOFS / "formal_models.v", RTL / "botda_clock_gate.sv", RTL / "fiber_accum.sv", mutant,
-             PROOFS / "accum_miter.sv"]
+    script += [f"prep -top {top}", "flatten"]
+    files = [models, RTL / "botda_clock_gate.sv", source, mutant, miter]
     return job_text(script, files, multiclock=True)
 
 
@@ -133,7 +143,9 @@ def run(case, work):
         elif case == "ungated":
             job = chain_job(make_ungated_chain(folder / "src"))
         else:
-            job = accum_job(case, make_mutant(folder / "src"))
+            variant = "sp_" if case.startswith("sp_") else ""
+            base = case[len(variant):]
+            job = accum_job(base, variant, make_mutant(folder / "src", VARIANTS[variant][0]))
     except RuntimeError as error:
         report(case, "ERROR", str(error))
         return 2
