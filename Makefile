@@ -544,3 +544,8 @@ include flow/botda13/release13.mk
 include flow/botda_115/release20.mk
 include flow/botda_115/table.mk
 include flow/botda_115/parser.mk
+
+# ------------------------------------------------------------------------------
+# Release 3.0, the single-port derivative
+# ------------------------------------------------------------------------------
+include tests/accum_sp/accum.mk
