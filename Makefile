@@ -549,3 +549,4 @@ include flow/botda_115/parser.mk
 # Release 3.0, the single-port derivative
 # ------------------------------------------------------------------------------
 include tests/accum_sp/accum.mk
+include tests/compare_sp/compare.mk
