@@ -542,6 +542,7 @@ include flow/botda13/release13.mk
 # Release 2.0, the 115 MHz grade
 # ------------------------------------------------------------------------------
 include flow/botda_115/release20.mk
+include flow/botda_sp/derivative.mk
 include flow/botda_115/table.mk
 include flow/botda_115/parser.mk
 

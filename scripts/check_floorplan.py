@@ -499,7 +499,11 @@ def check_macros(report, layout, targets, core, macros):
     settings = targets["macros"]
     die = tuple(value / layout.units for value in layout.die)
     tolerance = settings["flush_tolerance_um"]
+    sides = settings.get("flush_sides", ["west", "east"])
     details = []
+    unknown = sorted(set(sides) - {"west", "east"})
+    if unknown:
+        raise CheckError(f"flush_sides may name west and east, not {', '.join(unknown)}")
     if len(macros) != settings["count"]:
         details.append(f"{len(macros)} macros of {settings['cell']}, expected {settings['count']}")
     middle = (core[1] + core[3]) / 2
@@ -524,9 +528,9 @@ def check_macros(report, layout, targets, core, macros):
             continue
         members.sort()
         west, east = members[0][2], members[-1][2]
-        if not flush(west[0] - core[0], west[0] - die[0]):
+        if "west" in sides and not flush(west[0] - core[0], west[0] - die[0]):
             details.append(f"{members[0][1]} is {west[0] - core[0]:.2f} um from the west edge of the core")
-        if not flush(core[2] - east[2], die[2] - east[2]):
+        if "east" in sides and not flush(core[2] - east[2], die[2] - east[2]):
             details.append(f"{members[-1][1]} is {core[2] - east[2]:.2f} um from the east edge of the core")
     report.result("macros", not details, f"{len(macros)} SRAMs, north {settings['north']}, south {settings['south']}, flush"
                   if not details else "SRAM placement", details)
@@ -662,8 +666,10 @@ def check_scan(report, layout, library, targets):
             details.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.1f}%, "
                            f"more than {settings['balance_pct']:.1f}%")
     if settings["every_flop"]:
+        unchained = settings.get("unchained", [])
         loose = [name for name, component in layout.components.items()
-                 if is_flop(library.masters[component["master"]]) and name not in on_chains]
+                 if is_flop(library.masters[component["master"]]) and name not in on_chains
+                 and not any(fnmatch.fnmatchcase(name, pattern) for pattern in unchained)]
         if loose:
             details.append(f"{len(loose)} flops are on no chain, e.g. {', '.join(sorted(loose)[:3])}")
     lengths_text = ", ".join(str(length) for length in lengths) or "none"

@@ -117,3 +117,82 @@ def test_release21_targets_keep_the_base_apart_from_the_band():
     assert grade["utilization"]["band_pct"] == 3.0
     grade["utilization"] = base["utilization"]
     assert grade == base
+
+
+# A derivative with one bank a row keeps it flush with one side only.
+def run_sides_check(tmp_path, def_file, sides):
+    base = (ROOT / "scripts" / "floorplan_targets.toml").read_text()
+    (tmp_path / "base.toml").write_text(base.replace("frozen      = true", "frozen      = false"))
+    grade = tmp_path / "grade" / "targets.toml"
+    grade.parent.mkdir()
+    grade.write_text(f'base = "../base.toml"\n[macros]\nflush_sides = {sides}\n')
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(def_file), "--config", str(CASES / "config.mk"), "--targets", str(grade)],
+        capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+def east_banks_moved_in(tmp_path):
+    text = (CASES / "placed_good.def").read_text()
+    for name, y in (("u_sum_ram1", "786430"), ("u_sum_ram3", "0")):
+        old = f"- {name} RM_IHPSG13_2P_1024x32_c2_bm_bist + FIXED ( 764590 {y} )"
+        assert text.count(old) == 1
+        text = text.replace(old, old.replace("764590", "754590"))
+    moved = tmp_path / "moved.def"
+    moved.write_text(text)
+    return moved
+
+
+def test_east_bank_off_the_edge_fails_with_both_sides(tmp_path):
+    status, output = run_sides_check(tmp_path, east_banks_moved_in(tmp_path), '["west", "east"]')
+    assert status == 1, output
+    assert "u_sum_ram1 is 10.00 um from the east edge of the core" in output
+
+
+def test_east_bank_off_the_edge_passes_with_west_alone(tmp_path):
+    status, output = run_sides_check(tmp_path, east_banks_moved_in(tmp_path), '["west"]')
+    assert status == 0, output
+    assert "4 SRAMs, north R0, south MX, flush" in output
+
+
+def test_unknown_flush_side_fails(tmp_path):
+    status, output = run_sides_check(tmp_path, CASES / "placed_good.def", '["north"]')
+    assert status == 2, output
+    assert "flush_sides may name west and east, not north" in output
+
+
+# A flop named as unchained may stay off the chains, and no other may.
+def spare_flop_added(tmp_path):
+    text = (CASES / "placed_good.def").read_text()
+    assert text.count("COMPONENTS 14 ;") == 1
+    text = text.replace("COMPONENTS 14 ;", "COMPONENTS 15 ;\n"
+                        "    - spare_band00_0_sdfrbpq_1 sg13g2_sdfrbpq_1 + PLACED ( 700000 464940 ) N ;")
+    spare = tmp_path / "spare.def"
+    spare.write_text(text)
+    return spare
+
+
+def run_scan_check(tmp_path, def_file, unchained):
+    base = (ROOT / "scripts" / "floorplan_targets.toml").read_text()
+    (tmp_path / "base.toml").write_text(base.replace("frozen      = true", "frozen      = false"))
+    grade = tmp_path / "grade" / "targets.toml"
+    grade.parent.mkdir(exist_ok=True)
+    grade.write_text(f'base = "../base.toml"\n[scan]\nunchained = {unchained}\n')
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(def_file), "--config", str(CASES / "config.mk"), "--targets", str(grade)],
+        capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+def test_loose_flop_fails(tmp_path):
+    status, output = run_scan_check(tmp_path, spare_flop_added(tmp_path), "[]")
+    assert status == 1, output
+    assert "1 flops are on no chain, e.g. spare_band00_0_sdfrbpq_1" in output
+
+
+def test_unchained_spare_flop_passes(tmp_path):
+    status, output = run_scan_check(tmp_path, spare_flop_added(tmp_path), '["spare_*"]')
+    assert status == 0, output
+    assert "4 chains from the netlist trace, lengths 2, 2, 2, 2" in output
