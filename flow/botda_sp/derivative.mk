@@ -59,3 +59,56 @@ sp-fiber-floorplan-fault:
 	! $(FIBER_PIN) python3 scripts/check_floorplan.py --def $(SP_FLOORPLAN_FAULT).def $(SP_FLOORPLAN_ARGS) \
 	  --report $(SP_FLOORPLAN_FAULT).txt
 	grep -q 'north row is R180, not R0' $(SP_FLOORPLAN_FAULT).txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The partition's synthesized and placed netlists against the derivative's
+# RTL, with the single-port bank compared at its pins and the control rule on
+SP_EQUIVALENCE = EQUIVALENCE_DESIGN=designs/botda_fiber_sp.json EQUIVALENCE_STAGES=$(SP_FIBER)/synth_stages \
+                 EQCHECK_SRAM=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SP_SRAM)_slow_1p08V_125C.lib
+
+.PHONY: sp-equivalence-synth sp-equivalence-final
+
+sp-equivalence-synth:
+	$(SP_FIBER_MAKE) synth-fiber
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber $(SP_EQUIVALENCE) \
+	  EQUIVALENCE_NETLIST=$(SP_FIBER)/synth.v EQUIVALENCE_RUN=sp_synth
+
+sp-equivalence-final:
+	$(SP_FIBER_MAKE) final-fiber
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber $(SP_EQUIVALENCE) \
+	  EQUIVALENCE_NETLIST=$(SP_FIBER)/final.v EQUIVALENCE_RUN=sp_final
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The derivative's benches with their broken copies, the sign-off command's
+# lock, design, bench, mutant and coverage items of both levels, and the
+# partition's flow to its legalized placement with its equivalence, early
+# and floorplan checks.
+CI_STEPS += sp-bench sp-signoff-fiber sp-signoff-top sp-flow
+
+SP_CI = $(CI)/sp
+
+ci-sp-bench: $(ECO_SRC)/applied
+	signoff validate signoff/botda_fiber_sp.toml
+	signoff validate signoff/botda_sp.toml
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sp-compare sp-compare-fault \
+	  sp-bank-monitor sp-bank-monitor-fault sp-accum-bench sp-accum-bench-fault
+
+ci-sp-signoff-fiber: $(ECO_SRC)/applied
+	signoff run signoff/botda_fiber_sp.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(SP_CI)/signoff_fiber
+
+ci-sp-signoff-top: $(ECO_SRC)/applied
+	signoff run signoff/botda_sp.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(SP_CI)/signoff_top
+
+ci-sp-flow:
+	$(SP_FIBER_MAKE) place-fiber $(SP_FIBER)/global_place.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sp-equivalence-synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber $(SP_EQUIVALENCE) \
+	  EQUIVALENCE_NETLIST=$(SP_FIBER)/global_place.v EQUIVALENCE_RUN=sp_global_place
+	signoff run signoff/botda_fiber_sp.toml --early $(SP_FIBER)/global_place.def --out $(SP_CI)/early_fiber
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sp-fiber-floorplan-check sp-fiber-floorplan-fault
