@@ -97,3 +97,17 @@ botda_fiber_eco,setup_slack_ns,0.629726
 botda_fiber_eco,synth_cells,18552
 botda_fiber_eco,timed_endpoints,16213
 botda_fiber_eco,wire_length_um,956116
+botda_fiber_sp,bench_updates_per_cycle,1
+botda_fiber_sp,cell_area_um2,364101
+botda_fiber_sp,core_area_um2,1.22435e+06
+botda_fiber_sp,die_area_um2,1.22435e+06
+botda_fiber_sp,excepted_endpoints,5578
+botda_fiber_sp,exceptions,6
+botda_fiber_sp,hold_slack_ns,0.122107
+botda_fiber_sp,max_delays_ns,9.5238
+botda_fiber_sp,period_ns,9.5238
+botda_fiber_sp,power_mw,29.6607
+botda_fiber_sp,setup_slack_ns,1.17172
+botda_fiber_sp,synth_cells,18936
+botda_fiber_sp,timed_endpoints,17043
+botda_fiber_sp,wire_length_um,875299
