@@ -1033,8 +1033,10 @@ the write address in a cycle with a write and the read address otherwise.
 One bank lies on the north edge (R0, pins facing south) and one on the
 south edge (MX, pins facing north), both flush with the outline, and the
 logic band between them faces the pins of both. The band is 1,202.04 -
-2 x 336.46 = 529.12 um high. The room beside each bank is placeable and
-carries the clock pin (north) and the ADC bus (south). The chain pins stand
+2 x 336.46 = 529.12 um high. Both banks are flush with the west edge, so
+a room of about 234 um lies east of each. The rooms are placeable and carry
+the clock pin (north) and the ADC bus (south), and in the first pass they
+took part of the FFT (north) and the FIR (south). The chain pins stand
 on the inner and outer edges at band height, each outer pin at the height
 of its inner twin, and the west pair is placed mirrored at the top, as in
 release 2.1.
@@ -1109,6 +1111,24 @@ Workload power, typical                compared with release 1.3's 134.14
 16.7 RTL freeze
 ---------------
 
-The outlines of both levels are fixed here from the first full pass, with
-their die areas, and later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL of the derivative is frozen after the first full pass (run r20),
+and later RTL changes need a reason from a report, a review or a failing
+test. The following table gives the outlines fixed at the freeze.
+
+================ ========================= ============== ===========================
+Level            Outline, um               Die area, um2  Derivation
+================ ========================= ============== ===========================
+``botda_fiber``  1,018.56 x 1,202.04       1,224,350      2,122 sites of 0.48 um and
+                                                          318 rows of 3.78 um; 52.3%
+                                                          routed in run r20
+``botda``        5,124.96 x 1,360.80       6,974,046      4 x 1,018.56 + 2 x 39.84 +
+                                                          2 x 20.16 + 850.08 + 2 x
+                                                          40.32; height as release 2.1
+================ ========================= ============== ===========================
+
+The partition's width comes from the synthesized cell area (290,759 um2)
+scaled by release 2.1's growth from synthesis to routing (1.245) and taken
+at 52% of the core less the banks, rounded up to whole sites. The first
+pass routed 364,101 um2 of cells, 52.3%. The strip is 25.2% smaller than
+release 2.1's (9,322,895 um2) and the partition 29.8% smaller than release
+2.1's (1,743,054 um2).

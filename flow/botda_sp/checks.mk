@@ -33,7 +33,7 @@ sp_flat_session = FLAT_MAX_SKEW=$(R13_MAX_SKEW) FLAT_MAX_MATCH="$(R13_MAX_MATCH_
                   FLAT_LOCKUP="$(R13_LOCKUP)" FLAT_HOP_RESERVE=$(R13_HOP_RESERVE) \
                   $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(2)),$(FIBER_SPEF_$(2)),$(FLAT_PARTITIONS),$(R13_TAP_PINS),$(CHECK_TOP_SDC),$(1),$(2),$(3))
 
-.PHONY: sp-chains sp-checks sp-targets sp-drain checks-sp-scan checks-sp-flat
+.PHONY: sp-chains sp-checks sp-checks-fiber sp-targets sp-drain checks-sp-scan checks-sp-flat
 
 ifneq ($(CHECKS),$(SP_CHECKS))
 
@@ -53,6 +53,10 @@ sp-chains:
 # alone, and the reset report
 sp-checks: sp-chains
 	$(SP_CHECK_MAKE) check-scan checks-sp-scan checks-sp-flat check-flat-fiber reset-report
+
+# The partition alone, before the top is routed
+sp-checks-fiber:
+	$(SP_CHECK_MAKE) check-scan check-flat-fiber
 
 # Utilization, hold buffer share, static drop and current density of both
 # levels, the last three from each level's last sign-off run
