@@ -544,6 +544,8 @@ include flow/botda13/release13.mk
 include flow/botda_115/release20.mk
 include flow/botda_sp/derivative.mk
 include flow/botda_sp/checks.mk
+include flow/botda_sp/top.mk
+include tools/equivalence_sp.mk
 include flow/botda_115/table.mk
 include flow/botda_115/parser.mk
 

@@ -61,26 +61,6 @@ sp-fiber-floorplan-fault:
 	grep -q 'north row is R180, not R0' $(SP_FLOORPLAN_FAULT).txt
 
 # ------------------------------------------------------------------------------
-# Equivalence
-# ------------------------------------------------------------------------------
-# The partition's synthesized and placed netlists against the derivative's
-# RTL, with the single-port bank compared at its pins and the control rule on
-SP_EQUIVALENCE = EQUIVALENCE_DESIGN=designs/botda_fiber_sp.json EQUIVALENCE_STAGES=$(SP_FIBER)/synth_stages \
-                 EQCHECK_SRAM=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SP_SRAM)_slow_1p08V_125C.lib
-
-.PHONY: sp-equivalence-synth sp-equivalence-final
-
-sp-equivalence-synth:
-	$(SP_FIBER_MAKE) synth-fiber
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber $(SP_EQUIVALENCE) \
-	  EQUIVALENCE_NETLIST=$(SP_FIBER)/synth.v EQUIVALENCE_RUN=sp_synth
-
-sp-equivalence-final:
-	$(SP_FIBER_MAKE) final-fiber
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber $(SP_EQUIVALENCE) \
-	  EQUIVALENCE_NETLIST=$(SP_FIBER)/final.v EQUIVALENCE_RUN=sp_final
-
-# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The derivative's benches with their broken copies, the sign-off command's
