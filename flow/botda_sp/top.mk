@@ -107,3 +107,16 @@ sp-signoff-top: sp-final
 
 endif
 endif
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The merged GDS of the strip and the partition's GDS
+.PHONY: sp-pictures
+
+sp-pictures: scripts/gds_picture.py
+	test -f $(SP_TOP)/final.gds && test -f $(SP_FIBER)/final.gds
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(SP_TOP)/final.gds \
+	  -rd png=doc/images/botda30_strip.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(SP_FIBER)/final.gds \
+	  -rd png=doc/images/botda30_fiber.png -rd width=700
