@@ -12,6 +12,11 @@ SP_TOP_RECORD    = $(SP_CHECK_TOP)/layout/reports/ihp-sg13g2/botda/base/scan_cha
 SP_FIBER_RECORD  = $(SP_FIBER)/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
 SP_FIBER_FINAL_SPEF = $(SP_FIBER)/layout/results/ihp-sg13g2/botda_fiber/base/6_final.spef
 
+# Each level's drop and grid currents from its last sign-off run, which a
+# run with its own --out names here
+SP_FIBER_IR ?= build/signoff/botda_fiber_sp/ir
+SP_TOP_IR   ?= build/signoff/botda_sp/ir
+
 SP_CHECK_VARS = CHECKS=$(SP_CHECKS) TOP_FINAL_DEF=$(SP_CHECK_TOP)/final.def FIBER_FINAL_DEF=$(SP_FIBER)/final.def \
                 FIBER_VIEW_LEF=$(SP_FIBER)/botda_fiber.lef FIBER_CHAIN_RECORD=$(SP_FIBER_RECORD) \
                 CHECK_TOP_SDC=constraints/botda_sp.sdc CHECK_FIBER_SDC=constraints/botda_fiber_sp.sdc \
@@ -23,7 +28,7 @@ SP_CHECK_VARS = CHECKS=$(SP_CHECKS) TOP_FINAL_DEF=$(SP_CHECK_TOP)/final.def FIBE
                 FIBER_SPEF_fast=$(SP_FIBER)/reports/final_func_fast.spef \
                 FIBER_SPEF_typ=$(SP_FIBER)/reports/final_func.spef \
                 FIBER_FINAL_SPEF=$(SP_FIBER_FINAL_SPEF) \
-                FIBER_IR=build/signoff/botda_fiber_sp/ir TOP_IR=build/signoff/botda_sp/ir
+                FIBER_IR=$(SP_FIBER_IR) TOP_IR=$(SP_TOP_IR)
 
 SP_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SP_CHECK_VARS)
 
