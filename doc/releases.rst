@@ -5,7 +5,9 @@ Alappuzha-BOTDA release notes
 Alappuzha-BOTDA is the probe channelizer and gain fitter of a four-fiber
 BOTDA interrogator in IHP SG13G2, built in a 105 MHz grade (releases 1.x)
 and a 115 MHz grade (releases 2.x) with the same function, ports, pin
-shapes, pin order and outlines.
+shapes, pin order and outlines. Release 3.0, a 105 MHz derivative with two
+single-port sum banks a partition and a smaller strip, is in progress and
+has no notes here yet (run r20 records its first full pass).
 
 1 Release 2.1, 115 MHz
 ======================
