@@ -149,18 +149,23 @@ Spine minus partitions (flat)       -0.002 ns                +0.032 ns (limit 0.
 Tap spread, slow (flat)             3 ps                     9 ps (limit 100)
 Scan chains                         20, 734                  20, 765 to 767 (0.21%)
 Hold buffers, top                   2.64%                    3.02% (1,777 cells)
-Static IR drop, top                 0.29%                    0.10% (a)
-DC current density, top worst       37.7% (Metal1)           8.1% (Metal1) (a)
+Static IR drop, top                 0.29%                    0.32% (VSS) (a)
+DC current density, top worst       37.7% (Metal1)           25.7% (Metal1) (a)
 Spare groups, top                   27                       27 (20 spine, 4 north,
                                                              3 south edge)
-Power, workload, typical            134.14 mW                about 143.5 mW (b)
+Power, workload, typical            134.14 mW                143.25 mW (b)
+of which macros and partitions      105.46 mW                119.06 mW
+of which sequential / clock         16.81 / 7.45 mW          12.47 / 7.25 mW
+of which combinational              4.43 mW                  4.48 mW
 =================================== ======================== ========================
 
-(a) From the first layout's sign-off run, whose power counts the
-partitions from their Liberty alone, so the top's grid carries too little
-current. (b) The top's own 24.86 mW plus four times the partition's 29.66
-mW, a sum of two runs and not a sign-off figure. The rise over release 1.3
-is mostly the sum banks' 10.7 mW of section 3.
+(a) From ``signoff run signoff/botda_sp.toml --only levels,power,ir`` on
+the final layout (``make sp-targets SP_TOP_IR=build/signoff/botda_sp_ir/ir``).
+The first layout's whole run counted the partitions from their Liberty
+alone and gave 0.10% and 8.1%. (b) From the same run, where each partition
+counts with the 29.66 mW of its own run. The rise of 9.1 mW over release 1.3 is the sum banks' 10.7 mW of
+section 3, less the 4.3 mW that release 2.1's gated packet buffer saves in
+the spine's flops.
 
 The H-tree's taps arrive within 3 ps at their inputs, and the scan shift
 runs of both levels pass with the chain record.
@@ -226,10 +231,11 @@ the top's files were in, failed ``sp-signoff-top`` for the missing
   the narrower band, and the rooms east of the banks, which hold logic, lie
   beyond a group's reach.
 * The sum banks' sign-off power is twice release 1.3's with no cause found
-  (section 3), and the strip's power is only estimated.
+  (section 3).
 * The strict antenna deck passed on the partition's GDS (highest metal
-  ratio 164.6 against 200, via 1.40, no marker, 15 minutes) and had not
-  finished on the top's GDS when this record was written.
+  ratio 164.6 against 200, via 1.40, no marker, 15 minutes). On the top's
+  GDS it was stopped unfinished after about 25 minutes to free the cores
+  for the top's power run, so the top has no strict antenna figure.
 * Not run: the kit's extra DRC rules on the top, the density deck, timing
   views for hand-off, the unit table, ATPG and metal fill. The interface
   specification and the integration notes do not yet tell release 3.0's
