@@ -291,7 +291,9 @@ settings. The flag is set even when the value does
 not change. A write to ``BINS`` or ``SHOTS`` takes effect when the next
 window opens. A write to ``CONTROL`` with bit 0 set is an end-of-window
 command. It sets ``early_end`` when it arrives while the window is open and
-its end is not already pending, and it is ignored at any other time.
+its end is not already pending, and it is ignored at any other time. The
+delay from a packet's last word to the cycle in which its writes and end
+command act in the partition is free.
 
 4.7 Sample format (from release 1.2)
 ------------------------------------
@@ -445,7 +447,9 @@ The spine drains the fibers whose bit in ``DRAIN_MASK`` is set, one at a
 time, in the order 0, 1, 2, 3 and round again. It sends a drain command to
 fiber ``f`` and waits until the fitter has taken that fiber's last sum before
 it sends the next one. At a command boundary on one chain, a drain command
-goes ahead of a write command.
+goes ahead of a write command. After a write to ``DRAIN_MASK``, the round
+goes on with the next fiber of the mask after the one last sent a drain
+command.
 
 6.3 Result stream
 -----------------
@@ -465,7 +469,8 @@ R       Result bits 63 to 32, then bits 31 to 0, for each bin in order
 ``bins`` is the number of results in the frame. Frames leave in the order
 in which their result SRAM finished filling. ``flags[1:0]`` are the
 fiber's header flags, ``flags[5]`` is ``reset`` and the others are 0.
-``dropped`` is the number of packets dropped since the last frame header
+``dropped`` counts the packets found bad since the previous frame's H1 was
+formed, a few beats ahead of its transfer, at a point that is free
 (saturating at 255).
 
 The reset beat is one beat in the H0 format with only ``flags[5]`` set,
@@ -678,6 +683,9 @@ Packet during reset                             Lost; parser resynchronizes
 Drain command and write command on one chain    Drain command first
 Own drain flit and forwarded flit               Own drain flit first
 Several drain commands before a window closes   Act as one
+End command in the cycle of a trigger event     The shot is taken and
+that starts a shot                              ``early_end`` is set, also
+                                                for the window's last shot
 Output back-pressure                            Stalls back to the drain
 =============================================== ===========================
 
