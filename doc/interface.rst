@@ -276,7 +276,13 @@ reported with the next window.
 
 A closed window waits for a drain command. A drain command that arrives
 before the window closes, or during the clear or a drain, is held and acts
-when the window closes, and several held commands act as one. The drain
+when the window closes, and several held commands act as one. A withdraw
+command (section 5.1) drops a held drain command whose drain has not
+started, and the partition then sends one withdrawn flit. The window goes
+on as before: an open window stays open and a closed one waits, with its
+sums kept. A withdraw command that arrives in the cycle in which the drain
+starts, or when no drain command is held, is ignored and no withdrawn flit
+is sent. The drain
 sends one header flit and then the sums of bins 0 to ``BINS`` (as latched)
 in index order, the last one tagged, and writes zero to each word after
 reading it. When the last sum has been read, the next window opens.
@@ -339,13 +345,15 @@ granting its first 8 as in section 3.
 
 A drain flit (36 bits, ``up``) is ``{kind[1:0], fiber[1:0], data[31:0]}``.
 
-========= ======= ==========================================================
-kind      Name    data
-========= ======= ==========================================================
-0         header  ``{flags[1:0], window[7:0], shots[12:0], missed[8:0]}``
-1         sum     The sum
-2         last    The last sum of the window
-========= ======= ==========================================================
+========= ========= ========================================================
+kind      Name      data
+========= ========= ========================================================
+0         header    ``{flags[1:0], window[7:0], shots[12:0], missed[8:0]}``
+1         sum       The sum
+2         last      The last sum of the window
+3         withdrawn Zero, after a withdraw command that dropped a held drain
+                    command
+========= ========= ========================================================
 
 ``shots`` is the number of shots accumulated, ``missed`` the number of
 missed triggers (saturating at 511), ``flags[0]`` is ``early_end`` (the
@@ -354,8 +362,9 @@ window was ended by command) and ``flags[1]`` is ``config_written``.
 A configuration flit (16 bits, ``dn``) is either a head flit
 ``{1, fiber[1:0], op[1:0], address[10:0]}`` or a data flit
 ``{0, 0000000, byte[7:0]}``. Operation 0 is a register write, followed by
-two data flits with the high byte first. Operation 1 is a drain command,
-with no data flits. Operations 2 and 3 are not used.
+two data flits with the high byte first. Operation 1 is a drain command
+when address bit 0 is 0 and a withdraw command when it is 1, with no data
+flits. Its other address bits are ignored. Operations 2 and 3 are not used.
 
 A decoder drops a command that is malformed: a head with operation 2 or 3, a
 data flit that no head expects, a data flit whose bits 14 to 8 are not zero,
@@ -377,8 +386,9 @@ of section 5.1. A head with operation 2 or 3 is dropped where it is first
 decoded. An inner partition forwards
 every drain flit that arrives at its outer edge to its inner edge. Drain
 flits of the inner partition's own window and forwarded flits never
-interleave within a window, because the spine drains one fiber at a time.
-Should both be ready, the partition's own drain goes first.
+interleave within a window, because the spine drains one fiber at a time
+and at most one partition holds a drain command. Should both be ready, the
+partition's own drain or withdrawn flit goes first.
 
 5.3 Drain latency
 -----------------
@@ -446,10 +456,23 @@ bad packet.
 The spine drains the fibers whose bit in ``DRAIN_MASK`` is set, one at a
 time, in the order 0, 1, 2, 3 and round again. It sends a drain command to
 fiber ``f`` and waits until the fitter has taken that fiber's last sum before
-it sends the next one. At a command boundary on one chain, a drain command
-goes ahead of a write command. After a write to ``DRAIN_MASK``, the round
-goes on with the next fiber of the mask after the one last sent a drain
-command.
+it sends the next one. At a command boundary on one chain, a drain or
+withdraw command goes ahead of a write command. After a write to
+``DRAIN_MASK``, the round goes on with the next fiber of the mask after the
+one last sent a drain command.
+
+While the spine waits for fiber ``f`` and bit ``f`` of ``DRAIN_MASK`` is
+clear, it sends fiber ``f`` one withdraw command. This covers a command sent
+before the bit was cleared, and the command to fiber 0 that the spine sends
+when its start-up ends, before it can take the first packet. If the
+partition's drain has not started, the command is dropped, the window goes
+on (section 4.5) and the spine goes on with the round when the withdrawn
+flit arrives. If the drain has started, the frame is sent whole and the
+spine goes on after its last sum. Either way the fiber then holds no drain
+command, so it sends nothing more until the round reaches it with its bit
+set again. A window that closed meanwhile is then drained whole, with its
+own window number, shots and flags. A write to ``DRAIN_MASK`` has no other
+effect on a window or a drain.
 
 6.3 Result stream
 -----------------
@@ -660,7 +683,7 @@ Address   Name          Reset   Function
 0x00+k    WA(k)         0       Weight of tone ``k`` in ``a``
 0x08+k    WB(k)         0       Weight of tone ``k`` in ``b``
 0x10+k    WC(k)         0       Weight of tone ``k`` in ``c``
-0x18      DRAIN_MASK    0xF     Bit ``f``: fiber ``f`` is drained
+0x18      DRAIN_MASK    0xF     Bit ``f``: fiber ``f`` is drained (section 6.2)
 ========= ============= ======= ============================================
 
 8 Ordering rules
@@ -679,6 +702,10 @@ Trigger during a shot, clear, wait or drain     Ignored and counted
 Configuration write during a window             Section 4.6
 Spine write during a frame                      Waits until the frame ends
 Drain command before the window closes          Held until it closes
+``DRAIN_MASK`` bit cleared while the spine      Withdrawn unless the drain
+waits for that fiber                            has started, section 6.2
+Withdraw command and the start of the drain     The drain goes on and no
+in one cycle                                    withdrawn flit is sent
 Packet during reset                             Lost; parser resynchronizes
 Drain command and write command on one chain    Drain command first
 Own drain flit and forwarded flit               Own drain flit first

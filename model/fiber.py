@@ -38,6 +38,7 @@ BIT_REVERSED  = [0, 4, 2, 6, 1, 5, 3, 7]
 KIND_HEADER   = 0
 KIND_SUM      = 1
 KIND_LAST     = 2
+KIND_WITHDRAWN = 3
 OP_WRITE      = 0
 OP_DRAIN      = 1
 
@@ -286,8 +287,18 @@ def drain_command(fiber):
     return [head_flit(fiber, OP_DRAIN, 0)]
 
 
+def withdraw_command(fiber):
+    """A drain command with address bit 0 set."""
+    return [head_flit(fiber, OP_DRAIN, 1)]
+
+
+def withdrawn_flit(fiber):
+    return make_flit(KIND_WITHDRAWN, fiber, 0)
+
+
 def decode_commands(flits):
-    """Well-formed commands in a dn flit sequence, as ("write", fiber, address, value) or ("drain", fiber)."""
+    """Well-formed commands in a dn flit sequence, as ("write", fiber, address, value), ("drain", fiber)
+    or ("withdraw", fiber)."""
     commands = []
     pending = None
     for flit in flits:
@@ -297,7 +308,7 @@ def decode_commands(flits):
             address = flit & 0x7FF
             pending = None
             if operation == OP_DRAIN:
-                commands.append(("drain", fiber))
+                commands.append(("withdraw" if address & 1 else "drain", fiber))
             elif operation == OP_WRITE:
                 pending = [fiber, address]
 
@@ -318,6 +329,8 @@ def encode_commands(commands):
     for command in commands:
         if command[0] == "drain":
             flits += drain_command(command[1])
+        elif command[0] == "withdraw":
+            flits += withdraw_command(command[1])
         else:
             flits += config_flits(*command[1:])
     return flits
@@ -472,6 +485,14 @@ class WindowSequencer:
         self.drain_held = True
         if self.phase == "closed":
             self.start_drain(cycle)
+
+    def withdraw_command(self, cycle):
+        """True when a held drain command is dropped, so a withdrawn flit follows."""
+        self.advance(cycle)
+        if not self.drain_held:
+            return False
+        self.drain_held = False
+        return True
 
     def config_write(self, cycle):
         if self.phase == "open":

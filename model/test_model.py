@@ -186,6 +186,29 @@ def test_command_decoder_drops_malformed():
     ]
 
 
+def test_withdraw_command():
+    assert fiber.withdraw_command(1) == [0xA801]
+    flits = fiber.drain_command(0) + fiber.withdraw_command(0) + fiber.withdraw_command(2)
+    assert fiber.decode_commands(flits) == [("drain", 0), ("withdraw", 0), ("withdraw", 2)]
+    assert fiber.encode_commands([("withdraw", 3)]) == [0xE801]
+    assert fiber.withdrawn_flit(2) == (3 << 34) | (2 << 32)
+
+
+def test_withdraw_drops_held_command_only():
+    sequencer = fiber.WindowSequencer(clear_end=1024, shots=0, drain_cycles=200, flush=0)
+    sequencer.advance(10)
+    sequencer.drain_command(10)
+    assert sequencer.withdraw_command(20)
+    assert not sequencer.withdraw_command(30)
+    sequencer.advance(1100)
+    sequencer.trigger(1100)
+    sequencer.advance(1100 + fiber.SHOT_CYCLES)
+    assert sequencer.phase == "closed"
+    sequencer.drain_command(6000)
+    assert sequencer.phase == "drain"
+    assert not sequencer.withdraw_command(6010)
+
+
 def test_inner_partition_routing():
     flits = fiber.config_flits(0, 0x01, 7) + fiber.drain_command(1) + fiber.config_flits(3, 0x01, 9)
     own, forwarded = fiber.route_commands(flits, 1)

@@ -76,6 +76,8 @@ module botda_fiber #(
   logic [10:0]          write_address;
   logic [15:0]          write_data;
   logic                 drain_command;
+  logic                 withdraw_command;
+  logic                 withdraw_taken;
 
   logic [8:0]           last_bin;
   logic [11:0]          shots;
@@ -124,6 +126,7 @@ module botda_fiber #(
     .end_window      (end_window),
     .config_written  (config_written),
     .drain_command   (drain_command),
+    .withdraw_command(withdraw_command),
     .clear_done      (clear_done),
     .last_written    (last_written),
     .drain_done      (drain_done),
@@ -132,6 +135,7 @@ module botda_fiber #(
     .frame_tag       (frame_tag),
     .window_last_bin (window_last_bin),
     .drain_start     (drain_start),
+    .withdraw_taken  (withdraw_taken),
     .header          (header)
   );
 
@@ -245,7 +249,9 @@ module botda_fiber #(
     .write_valid      (write_valid),
     .write_address    (write_address),
     .write_data       (write_data),
-    .drain_command    (drain_command)
+    .drain_command    (drain_command),
+    .withdraw_command (withdraw_command),
+    .withdraw_taken   (withdraw_taken)
   );
 
   fiber_regs #(

@@ -24,7 +24,9 @@ module fiber_chain (
   output logic        write_valid,
   output logic [10:0] write_address,
   output logic [15:0] write_data,
-  output logic        drain_command
+  output logic        drain_command,
+  output logic        withdraw_command,
+  input  logic        withdraw_taken
 );
 
   localparam int DEPTH = 8;
@@ -73,6 +75,8 @@ module fiber_chain (
   logic        forward_ready;
   logic [35:0] up_out_data_q;
   logic        up_out_valid_q;
+  logic        withdrawn_pending_q;
+  logic        withdrawn_send;
 
   // ---------------------------------------------------------------------------
   // Outer edge input and buffer
@@ -143,10 +147,21 @@ module fiber_chain (
 
   // A drain flit takes its credit when its read is issued, two cycles ahead of
   // the output register. Forwarding waits while the drain runs or has a flit
-  // on its way, so the two never meet at the register.
+  // on its way, so the two never meet at the register. A withdrawn flit,
+  // owed after a withdraw command dropped the held drain command, goes out
+  // when no drain flit is due and ahead of forwarded flits.
   assign up_credit_ready = (up_credits_q != 4'd0);
   assign drain_grant     = drain_request & up_credit_ready;
-  assign forward_ready   = ~drain_request & ~drain_flit_valid & up_credit_ready;
+  assign withdrawn_send  = withdrawn_pending_q & ~drain_request & ~drain_flit_valid & up_credit_ready;
+  assign forward_ready   = ~drain_request & ~drain_flit_valid & ~withdrawn_pending_q & up_credit_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      withdrawn_pending_q <= 1'b0;
+    end else begin
+      withdrawn_pending_q <= withdraw_taken | (withdrawn_pending_q & ~withdrawn_send);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,9 +171,10 @@ module fiber_chain (
       up_out_valid_q <= 1'b0;
     end else begin
       up_credit_in_q <= ichn_up_credit;
-      up_credits_q   <= up_credits_q + {3'd0, up_credit_in_q} - {3'd0, drain_grant | up_pop};
-      up_out_data_q  <= drain_flit_valid ? drain_flit : up_head_data;
-      up_out_valid_q <= drain_flit_valid | up_pop;
+      up_credits_q   <= up_credits_q + {3'd0, up_credit_in_q} - {3'd0, drain_grant | up_pop | withdrawn_send};
+      up_out_data_q  <= drain_flit_valid ? drain_flit :
+                        withdrawn_send   ? {2'd3, fiber_id, 32'd0} : up_head_data;
+      up_out_valid_q <= drain_flit_valid | up_pop | withdrawn_send;
     end
   end
 
@@ -205,6 +221,7 @@ module fiber_chain (
   logic        write_valid_q;
   logic [15:0] write_data_q;
   logic        drain_command_q;
+  logic        withdraw_command_q;
 
   // ---------------------------------------------------------------------------
   // Inner edge input and buffer
@@ -272,6 +289,8 @@ module fiber_chain (
 
   // Fiber 1 forwards to fiber 0 and fiber 2 to fiber 3. Forwarded commands
   // keep their data flits untouched, and the outer decoder checks them.
+  // Operation 1 is a drain command, or a withdraw command with address bit 0
+  // set.
   assign is_head      = dn_head_data[15];
   assign head_fiber   = dn_head_data[14:13];
   assign head_op      = dn_head_data[12:11];
@@ -290,17 +309,20 @@ module fiber_chain (
       high_byte_q     <= '0;
       write_valid_q   <= 1'b0;
       write_data_q    <= '0;
-      drain_command_q <= 1'b0;
+      drain_command_q    <= 1'b0;
+      withdraw_command_q <= 1'b0;
     end else begin
-      write_valid_q   <= 1'b0;
-      drain_command_q <= 1'b0;
+      write_valid_q      <= 1'b0;
+      drain_command_q    <= 1'b0;
+      withdraw_command_q <= 1'b0;
 
       if (dn_pop) begin
         if (is_head) begin
           route_forward_q <= outer_fiber;
           address_q       <= dn_head_data[10:0];
           expect_q        <= ((own_fiber | outer_fiber) & (head_op == 2'd0)) ? 2'd2 : 2'd0;
-          drain_command_q <= own_fiber & (head_op == 2'd1);
+          drain_command_q    <= own_fiber & (head_op == 2'd1) & ~dn_head_data[0];
+          withdraw_command_q <= own_fiber & (head_op == 2'd1) & dn_head_data[0];
         end else if (expect_q != 2'd0) begin
           if (route_forward_q) begin
             expect_q <= expect_q - 2'd1;
@@ -322,7 +344,8 @@ module fiber_chain (
   assign write_valid   = write_valid_q;
   assign write_address = address_q;
   assign write_data    = write_data_q;
-  assign drain_command = drain_command_q;
+  assign drain_command    = drain_command_q;
+  assign withdraw_command = withdraw_command_q;
 
   // ---------------------------------------------------------------------------
   // Outer edge output

@@ -10,6 +10,7 @@ module fiber_sequencer (
   input  logic        end_window,
   input  logic        config_written,
   input  logic        drain_command,
+  input  logic        withdraw_command,
   input  logic        clear_done,
   input  logic        last_written,
   input  logic        drain_done,
@@ -18,6 +19,7 @@ module fiber_sequencer (
   output logic [10:0] frame_tag,
   output logic [8:0]  window_last_bin,
   output logic        drain_start,
+  output logic        withdraw_taken,
   output logic [31:0] header
 );
 
@@ -98,6 +100,11 @@ module fiber_sequencer (
 
   assign close_window = window_open & end_pending_q & ~shot_active_q & (written_q | last_written);
   assign drain_start  = (state_q == STATE_WAIT) & drain_held_q;
+
+  // A withdraw command drops a held drain command whose drain has not
+  // started, and the chain then sends a withdrawn flit. Once the drain has
+  // started, a withdraw is ignored and the window drains whole.
+  assign withdraw_taken = withdraw_command & drain_held_q & ~drain_start;
   assign open_window  = ((state_q == STATE_CLEAR) & clear_done) | ((state_q == STATE_DRAIN) & drain_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +123,7 @@ module fiber_sequencer (
     if (!rst_n) begin
       drain_held_q <= 1'b0;
     end else begin
-      drain_held_q <= drain_command | (drain_held_q & ~drain_start);
+      drain_held_q <= drain_command | (drain_held_q & ~drain_start & ~withdraw_command);
     end
   end
 

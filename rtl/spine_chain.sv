@@ -38,6 +38,7 @@ module spine_chain (
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_SUM    = 2'd1;
   localparam logic [1:0] KIND_LAST   = 2'd2;
+  localparam logic [1:0] KIND_WITHDRAWN = 2'd3;
 
   // -------------------------------------------------------------------------
   // Startup timer
@@ -166,10 +167,14 @@ module spine_chain (
   logic       drain_request_q;
   logic [1:0] drain_fiber_q;
   logic       drain_busy_q;
+  logic       withdraw_sent_q;
   logic [1:0] next_fiber_q;
   logic       active_side_q;
   logic [1:0] drain_accept;
+  logic       withdraw_request;
+  logic [1:0] withdraw_accept;
   logic       last_fire;
+  logic       withdrawn_fire;
   logic       candidate_found;
   logic [1:0] candidate_fiber;
 
@@ -184,11 +189,19 @@ module spine_chain (
     end
   end
 
+  // While the spine waits for a fiber whose bit in drain_mask is clear, it
+  // sends that fiber one withdraw command. The partition answers with a
+  // withdrawn flit if it dropped the held drain command, or drains the window
+  // whole if its drain had started, so the wait ends either with the
+  // withdrawn flit or with the last sum.
+  assign withdraw_request = drain_busy_q && !withdraw_sent_q && !drain_mask[drain_fiber_q];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_request_q <= 1'b0;
       drain_fiber_q   <= '0;
       drain_busy_q    <= 1'b0;
+      withdraw_sent_q <= 1'b0;
       next_fiber_q    <= '0;
       active_side_q   <= 1'b0;
     end else begin
@@ -199,9 +212,12 @@ module spine_chain (
       end else if (drain_request_q && drain_accept[drain_fiber_q[1]]) begin
         drain_request_q <= 1'b0;
         drain_busy_q    <= 1'b1;
+        withdraw_sent_q <= 1'b0;
         active_side_q   <= drain_fiber_q[1];
-      end else if (last_fire) begin
+      end else if (last_fire || withdrawn_fire) begin
         drain_busy_q <= 1'b0;
+      end else if (withdraw_request && withdraw_accept[drain_fiber_q[1]]) begin
+        withdraw_sent_q <= 1'b1;
       end
     end
   end
@@ -227,7 +243,7 @@ module spine_chain (
   assign sum_data     = flit[31:0];
   assign sum_last     = kind == KIND_LAST;
 
-  // kind 3 is not defined and is discarded
+  // a withdrawn flit (kind 3) carries no data and is discarded here
   always_comb begin
     case (kind)
       KIND_HEADER: flit_ready = header_ready && !frame_hold;
@@ -239,6 +255,7 @@ module spine_chain (
 
   assign flit_fire = flit_valid && flit_ready;
   assign last_fire = flit_fire && kind == KIND_LAST;
+  assign withdrawn_fire = flit_fire && kind == KIND_WITHDRAWN && flit[33:32] == drain_fiber_q;
   assign out_fire  = {flit_fire && active_side_q, flit_fire && !active_side_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,16 +282,19 @@ module spine_chain (
     logic [15:0] data_q;
     logic        has_credit;
     logic        drain_here;
+    logic        withdraw_here;
     logic        write_here;
     logic        send;
     logic [15:0] flit_next;
     logic [1:0]  step_next;
 
     assign has_credit = credits_q != 4'd0;
-    assign drain_here = drain_request_q && drain_fiber_q[1] == 1'(side);
+    assign drain_here    = drain_request_q && drain_fiber_q[1] == 1'(side);
+    assign withdraw_here = withdraw_request && drain_fiber_q[1] == 1'(side);
     assign write_here = command_valid && command_fiber[1] == 1'(side);
 
-    // a drain command goes out only at a command boundary
+    // a drain or withdraw command goes out only at a command boundary, ahead
+    // of a write
     always_comb begin
       send      = 1'b0;
       flit_next = '0;
@@ -284,6 +304,9 @@ module spine_chain (
           if (drain_here) begin
             send      = has_credit;
             flit_next = {1'b1, drain_fiber_q, 2'b01, 11'd0};
+          end else if (withdraw_here) begin
+            send      = has_credit;
+            flit_next = {1'b1, drain_fiber_q, 2'b01, 11'd1};
           end else if (write_here) begin
             send      = has_credit;
             flit_next = {1'b1, command_fiber, 2'b00, 2'b00, command_address};
@@ -303,7 +326,8 @@ module spine_chain (
       endcase
     end
 
-    assign drain_accept[side] = step_q == 2'd0 && drain_here && has_credit;
+    assign drain_accept[side]    = step_q == 2'd0 && drain_here && has_credit;
+    assign withdraw_accept[side] = step_q == 2'd0 && withdraw_here && has_credit;
     assign command_done[side] = step_q == 2'd2 && has_credit;
     assign dn_valid[side]     = valid_q;
     assign dn_data[side]      = data_q;
