@@ -27,34 +27,49 @@ proc sync_register {pattern} {
 set stage1 [sync_register {u_reset_sync.stage1_q*}]
 set stage2 [sync_register {u_reset_sync.stage2_q*}]
 
-# Buffers from the second stage's output to the mux
-set sync_net [[$stage2 findITerm Q] getNet]
-set chain {}
-set net $sync_net
-while {1} {
-  set next ""
+# Buffers from the second stage's output to the mux. The second stage can
+# also end a scan chain, so its net may feed the scan-out buffer as well, and
+# only the branch that reaches the mux counts.
+proc mux_branch {net mux} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {$inst eq $mux} {
-      set mux_pin $iterm
-      set next done
-      break
+      return [list $iterm]
     }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      lappend chain $inst
-      set next [[$inst findITerm X] getNet]
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} {
+        set branch [mux_branch $below $mux]
+        if {[llength $branch]} {
+          return [linsert $branch 0 $inst]
+        }
+      }
     }
   }
-  if {$next eq "done"} {
-    break
+  return {}
+}
+
+set sync_net [[$stage2 findITerm Q] getNet]
+set branch [mux_branch $sync_net $mux]
+if {![llength $branch]} {
+  utl::error FLW 981 "The synchronized reset from [$stage2 getName] does not reach the mux [$mux getName]."
+}
+set mux_pin [lindex $branch end]
+set chain [lrange $branch 0 end-1]
+foreach inst $chain {
+  set below [[$inst findITerm X] getNet]
+  if {[llength [$below getITerms]] != 2 || [llength [$below getBTerms]] != 0} {
+    utl::error FLW 984 "The buffer [$inst getName] between the synchronizer and the mux has other loads."
   }
-  if {$next eq "" || $next eq "NULL"} {
-    utl::error FLW 981 "The synchronized reset from [$stage2 getName] does not reach the mux [$mux getName]."
-  }
-  set net $next
 }
 if {[llength [$sync_net getITerms]] > 2 + [llength $chain] && [llength $chain]} {
   utl::warn FLW 982 "The second stage's net has loads other than the buffer chain."
