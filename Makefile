@@ -314,7 +314,7 @@ include tools/equivalence21.mk
 
 CI       = build/ci
 CI_STEPS = tools tests signoff-fiber signoff-top flow equivalence early-fiber early-top floorplan \
-           eco-bench eco-mutants eco-signoff-fiber eco-signoff-top r13
+           eco-bench eco-mutants r14-signoff-fiber r14-signoff-top r14 drain-mask
 
 # Mutant draws need more cores than the rest of the steps.
 CI_SIGNOFF_CORES ?= 8
@@ -408,11 +408,12 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off the newest release of each speed grade:
-# 1.3 at 105 MHz (release13.mk) and 2.0 at 115 MHz (release20.mk). Release
-# 1.1 is signoff-r11, and release 1.2 eco-signoff (eco.mk).
+# 1.4 at 105 MHz (release14.mk) and 2.2 at 115 MHz (release20.mk). Releases
+# 1.1 to 1.3 (signoff-r11, eco-signoff in eco.mk, r13-signoff) build at commit
+# f7941c8, the last before release 1.4 changed the RTL of both levels.
 .PHONY: signoff signoff-r11 signoff-fiber signoff-top
 
-signoff: r13-signoff
+signoff: r14-signoff
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-signoff
 
 signoff-r11: signoff-fiber signoff-top
@@ -537,6 +538,7 @@ pictures: $(TOP)/final.gds $(TOP)/final.def $(FIBER)/final.def scripts/gds_pictu
 # settings of every section above, so it is included last.
 include eco/eco.mk
 include flow/botda13/release13.mk
+include flow/botda14/release14.mk
 
 # ------------------------------------------------------------------------------
 # Release 2.0, the 115 MHz grade
@@ -554,3 +556,4 @@ include flow/botda_115/parser.mk
 # ------------------------------------------------------------------------------
 include tests/accum_sp/accum.mk
 include tests/compare_sp/compare.mk
+include tests/drain_mask/drain_mask.mk

@@ -22,7 +22,7 @@ gds   = "build/g115/botda/final.gds"
 # partition. Either grade must drop into one chip floorplan, so the ports,
 # pin shapes, pin order and outline are held to release 1.3's top.
 [frozen]
-start  = "build/botda13/final.def"
+start  = "signoff/frozen/botda_13.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 115 MHz grade keeps the top's boundary as release 1.3 hands it over, so that either grade fits one floorplan"
 

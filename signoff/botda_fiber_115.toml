@@ -18,7 +18,7 @@ gds   = "build/g115/botda_fiber/final.gds"
 # floorplan, so the ports, pin shapes, pin order and outline are held to
 # release 1.2's partition.
 [frozen]
-start  = "build/eco/botda_fiber/final.def"
+start  = "signoff/frozen/botda_fiber_12.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 115 MHz grade keeps the partition's boundary as release 1.2 handed it over, so that either grade fits one floorplan"
 

@@ -7,9 +7,9 @@
 
 R13              ?= build/botda13
 R13_CHECKS        = $(R13)/checks
-R13_FIBER         = build/eco/botda_fiber
+R13_FIBER        ?= build/eco/botda_fiber
 R13_TOP_RECORD    = $(R13)/layout/reports/ihp-sg13g2/botda/base/scan_chains.txt
-R13_FIBER_RECORD  = $(R13_FIBER)/scan_chains.txt
+R13_FIBER_RECORD ?= $(R13_FIBER)/scan_chains.txt
 
 R13_CHECK_VARS = CHECKS=$(R13_CHECKS) TOP_FINAL_DEF=$(R13)/final.def FIBER_FINAL_DEF=$(R13_FIBER)/final.def \
                  FIBER_VIEW_LEF=$(R13_FIBER)/botda_fiber.lef FIBER_CHAIN_RECORD=$(R13_FIBER_RECORD) \
@@ -42,7 +42,7 @@ r13_flat_session = FLAT_MAX_SKEW=$(R13_MAX_SKEW) FLAT_MAX_MATCH="$(R13_MAX_MATCH
                    FLAT_LOCKUP="$(R13_LOCKUP)" FLAT_HOP_RESERVE=$(R13_HOP_RESERVE) $(4) \
                    $(call flat_session,botda,$(TOP_NETLIST) $(FIBER_NETLIST),$(TOP_SPEF_$(2)),$(FIBER_SPEF_$(2)),$(FLAT_PARTITIONS),$(R13_TAP_PINS),constraints/botda.sdc,$(1),$(2),$(3))
 
-.PHONY: r13-chains r13-checks r13-selftests checks13-scan checks13-flat checks13-selftests
+.PHONY: r13-chains r13-checks r13-layout-checks r13-selftests checks13-scan checks13-flat checks13-selftests
 
 # The inner make's rules stand only there, and the outer ones only outside.
 ifneq ($(CHECKS),$(R13_CHECKS))
@@ -59,7 +59,9 @@ r13-chains:
 # ------------------------------------------------------------------------------
 # Checks of the routed layouts
 # ------------------------------------------------------------------------------
-r13-checks: r13-final r13-chains
+r13-checks: r13-final r13-layout-checks
+
+r13-layout-checks: r13-chains
 	$(R13_CHECK_MAKE) checks13-scan checks13-flat
 
 # ------------------------------------------------------------------------------
@@ -69,7 +71,7 @@ r13-checks: r13-final r13-chains
 # current density from its last sign-off run's power grid analysis.
 R13_LEFS = $(CHECK_KIT)/lef/sg13g2_tech.lef $(CHECK_KIT)/lef/sg13g2_stdcell.lef \
            $(CHECK_SRAMS)/lef/$(RESULT_RAM).lef $(R13_FIBER)/botda_fiber.lef
-R13_IR   = build/signoff/botda13/ir
+R13_IR  ?= build/signoff/botda13/ir
 
 .PHONY: r13-targets
 

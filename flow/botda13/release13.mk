@@ -160,15 +160,19 @@ R13_CROSSINGS = $(R13)/checks/crossings
 crossing_corner_slow = slow_1p08V_125C
 crossing_corner_fast = fast_1p32V_m40C
 
-.PHONY: r13-crossings
+R13_SIGNOFF ?= build/signoff/botda13
 
-r13-crossings: r13-checks
+.PHONY: r13-crossings r13-crossing-runs
+
+r13-crossings: r13-checks r13-crossing-runs
+
+r13-crossing-runs:
 	@mkdir -p $(R13_CROSSINGS)
 	@status=0; \
 	$(foreach corner,slow fast, \
-	  CROSSING_LIBERTY="$(LIBS_$(corner)) $(ECO_FIBER)/botda_fiber_$(corner).lib" \
+	  CROSSING_LIBERTY="$(LIBS_$(corner)) $(R13_FIBER)/botda_fiber_$(corner).lib" \
 	  CROSSING_NETLIST=$(R13_CHECKS)/netlists/botda_final.v CROSSING_CORNER=$(corner) SIGNOFF_MODE=shift \
-	  CROSSING_SPEF=build/signoff/botda13/parasitics/$(crossing_corner_$(corner)).spef \
+	  CROSSING_SPEF=$(R13_SIGNOFF)/parasitics/$(crossing_corner_$(corner)).spef \
 	  CROSSING_REPORT=$(R13_CROSSINGS)/shift_$(corner).txt \
 	  $(CHECKS_PIN) $(TIMER) scripts/crossing_hold.tcl > $(R13_CROSSINGS)/shift_$(corner).log 2>&1 || status=1;) \
 	tail -n 1 $(R13_CROSSINGS)/shift_*.txt; exit $$status

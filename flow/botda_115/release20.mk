@@ -91,8 +91,8 @@ endif
 # Sign-off
 # ------------------------------------------------------------------------------
 # Both levels with their own configurations. The partition's frozen check
-# starts from release 1.2's partition and the top's from release 1.3's top,
-# so those are built first.
+# starts from the boundary file of release 1.2's partition and the top's from
+# that of release 1.3's top (signoff/frozen).
 .PHONY: g115-signoff g115-signoff-fiber g115-signoff-top g115-antenna g115-drc-extra g115-density \
         g115-equivalence g115-handoff g115-pictures
 
@@ -101,11 +101,11 @@ g115-signoff: g115-signoff-top
 	  g115-baseline g115-fitter-bench g115-parser-proof g115-parser-bench \
 	  g115-equivalence-control-fault
 
-g115-signoff-fiber: eco-final-fiber eco-source
+g115-signoff-fiber: eco-source
 	$(G115_FIBER_MAKE) final-fiber
 	signoff run signoff/botda_fiber_115.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-g115-signoff-top: g115-signoff-fiber r13-final g115-final
+g115-signoff-top: g115-signoff-fiber g115-final
 	signoff run signoff/botda_115.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------

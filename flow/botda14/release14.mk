@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------------------
+# release14.mk : release 1.4, both levels laid out anew at 105 MHz
+# ------------------------------------------------------------------------------
+# Release 1.4 carries the repaired drain schedule, which changes the RTL of
+# both levels. The partition is laid out from the RTL with the sample format
+# (the patched sources that release 1.2 made in metal) by release 1.1's
+# partition flow, and the top by release 1.3's top flow on that partition.
+# Each has a folder of its own under build/botda14.
+
+R14       = build/botda14
+R14_FIBER = $(R14)/botda_fiber
+R14_TOP   = $(R14)/botda
+
+R14_FIBER_VARS = FIBER=$(R14_FIBER) FIBER_CONFIG=flow/botda14/fiber_config.mk FIBER_RTL="$(ECO_FIBER_RTL)" \
+                 RUNS=$(R14)/runs.txt
+R14_FIBER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_FIBER_VARS)
+
+R14_FIBER_CHAINS = $(R14_FIBER)/layout/reports/ihp-sg13g2/botda_fiber/base/scan_chains.txt
+
+R14_TOP_VARS = TOP=$(R14_TOP) TOP_CONFIG=flow/botda14/config.mk TOP_RUNS=$(R14_TOP)/runs.txt \
+               TOP_FIBER_VIEWS=$(R14_FIBER) PARTITION_VIEWS=$(R14_FIBER) \
+               PARTITION_GDS=$(R14_FIBER)/final.gds PARTITION_GDS_FILE=$(R14_FIBER)/final.gds \
+               TOP_FLOORPLAN_TCL="$(addprefix flow/botda/,outline.tcl floorplan.tcl rows.tcl pdn.tcl \
+                                  supply_pins.tcl fastroute.tcl report.tcl) $(R13_FLOW)/rows.tcl" \
+               TOP_PLACE_TCL="$(addprefix flow/botda/,ports.tcl report.tcl picture.tcl) \
+                              $(R13_FLOW)/scan_stitch.tcl $(R14_FIBER_CHAINS)" \
+               TOP_HTREE_TCL=$(R13_FLOW)/htree.tcl TOP_CTS_TCL=$(R13_FLOW)/cts.tcl \
+               TOP_CTS_EXTRA="$(R13_FLOW)/latency.tcl $(R14_TOP)/fiber_clock.txt" \
+               TOP_ROUTE_ECO_TCL=$(R13_FLOW)/route_eco.tcl \
+               TOP_ROUTE_ECO_EXTRA="$(R13_FLOW)/latency.tcl $(R14_TOP)/fiber_clock.txt"
+
+R14_TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_TOP_VARS)
+
+# Release 1.3's checks with release 1.4's folders
+R14_CHECK_VARS = R13=$(R14_TOP) R13_FIBER=$(R14_FIBER) R13_FIBER_RECORD=$(R14_FIBER_CHAINS) \
+                 R13_IR=build/signoff/botda14/ir R13_SIGNOFF=build/signoff/botda14
+R14_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_CHECK_VARS)
+
+.PHONY: r14-signoff r14-signoff-fiber r14-signoff-top r14-checks r14-targets r14-crossings r14-drain \
+        r14-antenna r14-density r14-pictures r14-boundary
+
+# The inner makes define the stage rules for release 1.4's folders, so the
+# outer rules stand only outside them.
+ifneq ($(FIBER),$(R14_FIBER))
+ifneq ($(TOP),$(R14_TOP))
+
+# Each stage by the name of its target: make r14-fiber-place runs
+# place-fiber on release 1.4's partition, and make r14-place runs place-top
+# on its top after the partition's views.
+r14-fiber-%: $(ECO_SRC)/applied FORCE
+	$(R14_FIBER_MAKE) $*-fiber
+
+r14-%: $(ECO_SRC)/applied FORCE
+	$(R14_FIBER_MAKE) final-fiber
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_TOP)/fiber_clock.txt
+	$(R14_TOP_MAKE) $*-top
+
+# The partition's mean register latency against its slow view's middle
+$(R14_TOP)/fiber_clock.txt: $(R14_FIBER)/final.v $(R14_FIBER)/reports/final_func_slow.spef \
+                            $(R14_FIBER)/botda_fiber_slow.lib constraints/botda_fiber.sdc \
+                            scripts/partition_clock.tcl flow/botda/latency.tcl
+	@mkdir -p $(@D)
+	PARTITION_LIBERTY="$(LIBS_slow)" PARTITION_NETLIST=$(R14_FIBER)/final.v \
+	  PARTITION_SPEF=$(R14_FIBER)/reports/final_func_slow.spef PARTITION_SDC=constraints/botda_fiber.sdc \
+	  PARTITION_VIEW=$(R14_FIBER)/botda_fiber_slow.lib PARTITION_REPORT=$@ \
+	  $(TOP_PIN) $(TIMER) scripts/partition_clock.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Both frozen checks start from the boundary files of release 1.2's partition
+# and release 1.3's top (signoff/frozen), so no earlier release is built.
+r14-signoff: r14-signoff-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r14-checks r14-crossings r14-targets r14-drain
+
+r14-signoff-fiber: $(ECO_SRC)/applied
+	$(R14_FIBER_MAKE) final-fiber
+	signoff run signoff/botda_fiber14.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+r14-signoff-top: r14-signoff-fiber r14-final
+	signoff run signoff/botda14.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------------------
+# Checks of the routed layouts
+# ------------------------------------------------------------------------------
+# Chain balance, scan shift and flat timing with release 1.3's limits, the
+# shift-mode hold at the crossings and the targets that sign-off does not
+# measure. The last three need the top's sign-off run.
+r14-checks: r14-final
+	$(R14_CHECK_MAKE) r13-chains r13-layout-checks
+
+r14-crossings: r14-checks
+	$(R14_CHECK_MAKE) r13-crossing-runs
+
+r14-targets:
+	$(R14_CHECK_MAKE) r13-targets
+
+# The drain latency on RTL and both routed netlists
+r14-drain: r14-checks
+	@mkdir -p $(R14_TOP)/checks/drain
+	$(CHECKS_PIN) python3 scripts/drain_latency.py rtl --design designs/botda_eco.json \
+	  --report $(R14_TOP)/checks/drain/rtl.txt
+	$(CHECKS_PIN) python3 scripts/drain_latency.py netlist --top-netlist $(R14_TOP)/checks/netlists/botda_final.v \
+	  --partition-netlist $(R14_TOP)/checks/netlists/botda_fiber_final.v --report $(R14_TOP)/checks/drain/netlist.txt
+
+# ------------------------------------------------------------------------------
+# Antenna, density and pictures
+# ------------------------------------------------------------------------------
+r14-antenna: r14-final
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(R14_FIBER)/final.gds \
+	  --top botda_fiber --out $(R14_FIBER)/antenna
+	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(R14_TOP)/final.gds \
+	  --top botda --out $(R14_TOP)/antenna
+
+r14-pictures: r14-final scripts/gds_picture.py
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(R14_TOP)/final.gds \
+	  -rd png=doc/images/botda14_strip.png -rd width=1400
+
+endif
+endif
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The function items of both levels, the configurations and the boundary
+# script's tests, and the drain mask bench on the current RTL and on the RTL
+# before the repair.
+.PHONY: ci-r14 ci-r14-signoff-fiber ci-r14-signoff-top ci-drain-mask
+
+ci-r14:
+	python3 -m pytest -q -p no:cacheprovider tests/test_chain_balance.py tests/test_boundary_def.py
+	signoff validate signoff/botda_fiber14.toml
+	signoff validate signoff/botda14.toml
+
+ci-r14-signoff-fiber: $(ECO_SRC)/applied
+	signoff run signoff/botda_fiber14.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
+
+ci-r14-signoff-top: $(ECO_SRC)/applied
+	signoff run signoff/botda14.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
+
+ci-drain-mask:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drain-mask-bench drain-mask-before
+
+# ------------------------------------------------------------------------------
+# Boundary files
+# ------------------------------------------------------------------------------
+# The frozen checks' starts, cut from the final DEFs of release 1.2's
+# partition and release 1.3's top as built at the last commit before release
+# 1.4 (BOUNDARY_BUILD holds that build). The files are committed.
+BOUNDARY_BUILD  ?= build
+BOUNDARY_COMMIT ?= f7941c8
+
+r14-boundary:
+	@mkdir -p signoff/frozen
+	python3 scripts/boundary_def.py $(BOUNDARY_BUILD)/eco/botda_fiber/final.def --macro 'RM_IHPSG13_*' \
+	  --source "release 1.2's partition at commit $(BOUNDARY_COMMIT)" --out signoff/frozen/botda_fiber_12.def
+	python3 scripts/boundary_def.py $(BOUNDARY_BUILD)/botda13/final.def --macro 'RM_IHPSG13_*' --macro botda_fiber \
+	  --source "release 1.3's top at commit $(BOUNDARY_COMMIT)" --out signoff/frozen/botda_13.def
