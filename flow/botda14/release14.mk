@@ -37,7 +37,7 @@ R14_CHECK_VARS = R13=$(R14_TOP) R13_FIBER=$(R14_FIBER) R13_FIBER_RECORD=$(R14_FI
 R14_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_CHECK_VARS)
 
 .PHONY: r14-signoff r14-signoff-fiber r14-signoff-top r14-checks r14-targets r14-crossings r14-drain \
-        r14-antenna r14-density r14-pictures r14-boundary
+        r14-equivalence r14-antenna r14-pictures r14-boundary
 
 # The inner makes define the stage rules for release 1.4's folders, so the
 # outer rules stand only outside them.
@@ -102,6 +102,24 @@ r14-drain: r14-checks
 	  --report $(R14_TOP)/checks/drain/rtl.txt
 	$(CHECKS_PIN) python3 scripts/drain_latency.py netlist --top-netlist $(R14_TOP)/checks/netlists/botda_final.v \
 	  --partition-netlist $(R14_TOP)/checks/netlists/botda_fiber_final.v --report $(R14_TOP)/checks/drain/netlist.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The partition's synthesis and routed netlists against the RTL with the
+# sample format, and the top's routed netlist against its RTL with the
+# partition's view, with one seeded fault that must fail.
+r14-equivalence: r14-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_DESIGN=designs/botda_fiber_eco.json EQUIVALENCE_NETLIST=$(R14_FIBER)/synth.v \
+	  EQUIVALENCE_STAGES=$(R14_FIBER)/synth_stages EQUIVALENCE_RUN=r14_synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-fiber \
+	  EQUIVALENCE_DESIGN=designs/botda_fiber_eco.json EQUIVALENCE_NETLIST=$(R14_FIBER)/final.v \
+	  EQUIVALENCE_STAGES=$(R14_FIBER)/synth_stages EQUIVALENCE_RUN=r14_final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top equivalence-top-fault \
+	  TOP_EQUIVALENCE_NETLIST=$(R14_TOP)/final.v TOP_EQUIVALENCE_STAGES=$(R14_TOP)/synth_stages \
+	  TOP_EQUIVALENCE_RUN=r14_final EQUIVALENCE_PARTITION=$(R14_FIBER)/botda_fiber_slow.lib \
+	  TOP_EQUIVALENCE_VARIANT=13
 
 # ------------------------------------------------------------------------------
 # Antenna, density and pictures
