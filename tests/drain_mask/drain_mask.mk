@@ -103,4 +103,30 @@ drain-mask-before:
 	  grep -q 'check failed at edge' $(DRAIN_MASK_OLD)/$${design}_$$test.log; \
 	done; done
 
+# ------------------------------------------------------------------------------
+# Listed mutants
+# ------------------------------------------------------------------------------
+# Mutants of the withdraw logic that sign-off's draws left alive, each on the
+# 105 MHz grade's RTL with the tests of an unused fiber and a stopped pump.
+# The fault list holds a mutant of a comment, which no test can kill, so the
+# script must report it.
+DRAIN_MASK_MUTANT_ARGS = --design botda --bench $(DRAIN_MASK_TB) --test unused_fiber --test pump_stop \
+                         $(addprefix --library ,$(SP_CELLS)/sg13g2_udp.v $(SP_CELLS)/sg13g2_stdcell.v \
+                                                $(drain_mask_models_botda)) \
+                         --pin "$(DRAIN_MASK_PIN)" --timeout $(DRAIN_MASK_TIMEOUT)
+
+.PHONY: drain-mask-mutants drain-mask-mutants-fault
+
+drain-mask-mutants:
+	rm -rf $(DRAIN_MASK_BUILD)/mutants
+	python3 tests/drain_mask/mutants.py --list tests/drain_mask/mutants.txt --work $(DRAIN_MASK_BUILD)/mutants \
+	  $(DRAIN_MASK_MUTANT_ARGS)
+
+drain-mask-mutants-fault:
+	rm -rf $(DRAIN_MASK_BUILD)/mutants_fault
+	python3 tests/drain_mask/mutants.py --list tests/drain_mask/mutants_fault.txt \
+	  --work $(DRAIN_MASK_BUILD)/mutants_fault $(DRAIN_MASK_MUTANT_ARGS) > $(DRAIN_MASK_BUILD)/mutants_fault.txt; \
+	  status=$$?; cat $(DRAIN_MASK_BUILD)/mutants_fault.txt; test $$status -eq 1
+	grep -q '^comment_only: SURVIVED' $(DRAIN_MASK_BUILD)/mutants_fault.txt
+
 .DEFAULT_GOAL := $(DRAIN_MASK_DEFAULT_GOAL)
