@@ -96,6 +96,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # the tree is built, so the stock repair after the tree is skipped and the
 # hook repairs on the constraints read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# With the drain schedule repair the tree came out 0.12 ns faster (1.06
+# against 1.18 ns mean at the registers), and the top's spine tap landed
+# 0.268 ns after the partitions with no delay chain. Buffers at the clock
+# pin put the partition a little behind, for the spine's chain to match:
+# five added 0.69 ns, so three are used.
+export CLOCK_PAD_CELL  = sg13g2_buf_4
+export CLOCK_PAD_COUNT = 3
 export POST_CTS_TCL           = flow/botda_fiber_sp/post_cts.tcl
 export READ_SKEW_MARGIN       = 0.10
 

@@ -2,6 +2,9 @@
 # post_cts.tcl : chain port buffers, read register skew, then the repair
 # ------------------------------------------------------------------------------
 
+# Clock pin padding
+source flow/botda_fiber_sp/clock_pad.tcl
+
 # Chain port buffers at their pins
 # They move only once the tree is built, so that the tree sees the same
 # placement as without them.

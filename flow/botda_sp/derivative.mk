@@ -17,7 +17,7 @@ SP_FIBER_VARS = FIBER=$(SP_FIBER) FIBER_CONFIG=$(SP_FIBER_FLOW)/config.mk \
                 FIBER_SDC=constraints/botda_fiber_sp.sdc FIBER_RTL="$(SP_FIBER_RTL)" \
                 RUNS=$(SP)/runs.txt SRAM_NAME=$(SP_SRAM) \
                 FIBER_RESET_TREE_TCL="flow/botda_fiber_115/reset_tree.tcl $(FIBER_FLOW)/reset_tree.tcl" \
-                FIBER_CTS_EXTRA="$(addprefix $(SP_FIBER_FLOW)/,post_cts.tcl read_skew.tcl) \
+                FIBER_CTS_EXTRA="$(addprefix $(SP_FIBER_FLOW)/,post_cts.tcl read_skew.tcl clock_pad.tcl) \
                                  flow/botda_fiber_115/port_buffers.tcl" \
                 FIBER_FLOORPLAN_EXTRA="$(addprefix $(SP_FIBER_FLOW)/,outline.tcl floorplan.tcl) \
                                        $(addprefix flow/botda_115/,post_floorplan.tcl tie_share.tcl)" \

@@ -10,7 +10,13 @@
 # gate with at most GATE_PLACE_LOADS of them that lie on the side holding
 # fewer of them move to the others' centroid, and detailed placement
 # legalizes them.
-
+#
+# Global placement also leaves registers over the north SRAM, which
+# detailed placement then pushes out to its nearer edge. A word whose eight
+# registers all lay below the band floor over the SRAM was split that way,
+# four below the SRAM and four in the band, and its registers were clocked
+# 0.9 ns after the spine's mean. A register over a macro therefore counts
+# on the side of the macro's nearer edge, at that edge.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set limit $::env(GATE_PLACE_LOADS)
@@ -20,6 +26,30 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "botda_fiber"} {
     set band_floor [expr {max($band_floor, [[$inst getBBox] yMax])}]
   }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+
+# Where detailed placement will put a register: its own place, or the nearer
+# top or bottom edge of a macro that it lies over
+proc legal_point {inst macros} {
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  foreach box $macros {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+      if {[$box yMax] - $y < $y - [$box yMin]} {
+        set y [$box yMax]
+      } else {
+        set y [expr {[$box yMin] - $height}]
+      }
+    }
+  }
+  return [list $x $y]
 }
 
 set moved 0
@@ -39,7 +69,7 @@ foreach gate [$block getInsts] {
     if {$inst eq $gate} {
       continue
     }
-    if {[lindex [$inst getLocation] 1] >= $band_floor} {
+    if {[lindex [legal_point $inst $macros] 1] >= $band_floor} {
       lappend band $inst
     } else {
       lappend body $inst
@@ -55,8 +85,8 @@ foreach gate [$block getInsts] {
     set keep $body
     set move $band
   }
-  set x [expr {round([tcl::mathop::+ {*}[lmap inst $keep { lindex [$inst getLocation] 0 }]] / double([llength $keep]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap inst $keep { lindex [$inst getLocation] 1 }]] / double([llength $keep]))}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap inst $keep { lindex [legal_point $inst $macros] 0 }]] / double([llength $keep]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap inst $keep { lindex [legal_point $inst $macros] 1 }]] / double([llength $keep]))}]
   foreach inst $move {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
