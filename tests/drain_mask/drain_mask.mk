@@ -107,20 +107,22 @@ drain-mask-before:
 # Listed mutants
 # ------------------------------------------------------------------------------
 # Mutants of the withdraw logic that sign-off's draws left alive, each on the
-# 105 MHz grade's RTL with the tests of an unused fiber and a stopped pump.
-# The fault list holds a mutant of a comment, which no test can kill, so the
-# script must report it.
-DRAIN_MASK_MUTANT_ARGS = --design botda --bench $(DRAIN_MASK_TB) --test unused_fiber --test pump_stop \
+# RTL of the three designs with the tests of an unused fiber and a stopped
+# pump. The fault list holds a mutant of a comment, which no test can kill,
+# so the script must report it.
+drain_mask_mutant_args = --design $(1) --bench $(DRAIN_MASK_TB) --test unused_fiber --test pump_stop \
                          $(addprefix --library ,$(SP_CELLS)/sg13g2_udp.v $(SP_CELLS)/sg13g2_stdcell.v \
-                                                $(drain_mask_models_botda)) \
+                                                $(drain_mask_models_$(1))) \
                          --pin "$(DRAIN_MASK_PIN)" --timeout $(DRAIN_MASK_TIMEOUT)
+DRAIN_MASK_MUTANT_ARGS = $(call drain_mask_mutant_args,botda)
 
 .PHONY: drain-mask-mutants drain-mask-mutants-fault
 
 drain-mask-mutants:
 	rm -rf $(DRAIN_MASK_BUILD)/mutants
-	python3 tests/drain_mask/mutants.py --list tests/drain_mask/mutants.txt --work $(DRAIN_MASK_BUILD)/mutants \
-	  $(DRAIN_MASK_MUTANT_ARGS)
+	set -e; $(foreach design,$(DRAIN_MASK_DESIGNS), \
+	  echo "$(design):"; python3 tests/drain_mask/mutants.py --list tests/drain_mask/mutants.txt \
+	    --work $(DRAIN_MASK_BUILD)/mutants/$(design) $(call drain_mask_mutant_args,$(design));)
 
 drain-mask-mutants-fault:
 	rm -rf $(DRAIN_MASK_BUILD)/mutants_fault
