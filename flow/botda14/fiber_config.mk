@@ -9,3 +9,7 @@ include flow/botda_fiber/config.mk
 
 export WORK_HOME           = build/botda14/botda_fiber/layout
 export SYNTH_NETLIST_FILES = build/botda14/botda_fiber/synth.v
+
+# The repair after the tree left the reset synchronizer on the reset pin, so
+# the hook puts a buffer back between them.
+export POST_CTS_TCL = flow/botda14/post_cts.tcl

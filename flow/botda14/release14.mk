@@ -12,6 +12,7 @@ R14_FIBER = $(R14)/botda_fiber
 R14_TOP   = $(R14)/botda
 
 R14_FIBER_VARS = FIBER=$(R14_FIBER) FIBER_CONFIG=flow/botda14/fiber_config.mk FIBER_RTL="$(ECO_FIBER_RTL)" \
+                 FIBER_CTS_EXTRA=flow/botda14/post_cts.tcl \
                  RUNS=$(R14)/runs.txt
 R14_FIBER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_FIBER_VARS)
 
@@ -37,7 +38,7 @@ R14_CHECK_VARS = R13=$(R14_TOP) R13_FIBER=$(R14_FIBER) R13_FIBER_RECORD=$(R14_FI
 R14_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_CHECK_VARS)
 
 .PHONY: r14-signoff r14-signoff-fiber r14-signoff-top r14-checks r14-targets r14-crossings r14-drain \
-        r14-equivalence r14-antenna r14-pictures r14-boundary
+        r14-equivalence r14-antenna r14-density r14-handoff r14-pictures r14-boundary
 
 # The inner makes define the stage rules for release 1.4's folders, so the
 # outer rules stand only outside them.
@@ -130,9 +131,45 @@ r14-antenna: r14-final
 	taskset -c $(ANTENNA_CPUS) python3 scripts/strict_antenna.py --gds $(R14_TOP)/final.gds \
 	  --top botda --out $(R14_TOP)/antenna
 
-r14-pictures: r14-final scripts/gds_picture.py
+r14-pictures: r14-final scripts/gds_picture.py scripts/r13_picture.py
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(R14_TOP)/final.gds \
 	  -rd png=doc/images/botda14_strip.png -rd width=1400
+	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(R14_TOP)/final.def \
+	  -rd record=$(R14_TOP)/layout/reports/ihp-sg13g2/botda/base/scan_chains.txt \
+	  -rd lefs="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_SRAMS)/lef/$(TOP_SRAM).lef \
+	            $(R14_FIBER)/botda_fiber.lef" \
+	  -rd png=doc/images/botda14_scan_clock.png -rd width=1400
+
+# The kit's density deck on each level's GDS
+R14_DENSITY = $(R14)/density
+
+r14-density: $(R14_DENSITY)/botda.txt $(R14_DENSITY)/botda_fiber.txt
+
+$(R14_DENSITY)/botda.txt: $(R14_TOP)/final.gds
+$(R14_DENSITY)/botda_fiber.txt: $(R14_FIBER)/final.gds
+
+$(R14_DENSITY)/%.txt: scripts/density.py $(DENSITY_DECK)
+	@mkdir -p $(@D)
+	rm -f $@ $(R14_DENSITY)/$*.lyrdb $(R14_DENSITY)/$*.log
+	cp $(filter %.gds,$^) $(R14_DENSITY)/$*.gds
+	taskset -c $(DENSITY_CPUS) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(R14_DENSITY)/$*.gds) \
+	  -rd topcell=$* -rd report=$(abspath $(R14_DENSITY)/$*.lyrdb) -rd log=$(abspath $(R14_DENSITY)/$*.log) \
+	  -rd threads=2 -rd run_mode=deep -rd precheck_drc=false -rd density_sanity=false > /dev/null
+	taskset -c $(DENSITY_CPUS) python3 scripts/density.py $(R14_DENSITY)/$*.gds --top $* \
+	  --report $(R14_DENSITY)/$*.lyrdb --out $@.new
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+R14_SIGNOFF_REPORTS = build/signoff/botda_fiber14/report.json build/signoff/botda14/report.json
+
+r14-handoff: r14-drain r14-density
+	@for report in $(R14_SIGNOFF_REPORTS); do \
+	  test -f $$report || { echo "r14-handoff: no sign-off report $$report (make r14-signoff)"; exit 1; }; \
+	done
+	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 1.4 --timer "$(TIMER)" \
+	  --out $(R14)/handoff --work $(R14)/handoff_work build
 
 endif
 endif
@@ -157,7 +194,8 @@ ci-r14-signoff-top: $(ECO_SRC)/applied
 	signoff run signoff/botda14.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 ci-drain-mask:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drain-mask-bench drain-mask-before
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drain-mask-bench drain-mask-before \
+	  drain-mask-mutants drain-mask-mutants-fault
 
 # ------------------------------------------------------------------------------
 # Boundary files
