@@ -27,20 +27,34 @@ botda13,setup_slack_ns,0.6873
 botda13,synth_cells,23703
 botda13,timed_endpoints,25453
 botda13,wire_length_um,1.57593e+06
+botda14,bench_fit_cycles_per_bin,8
+botda14,cell_area_um2,513513
+botda14,core_area_um2,8.65013e+06
+botda14,die_area_um2,9.3229e+06
+botda14,excepted_endpoints,8248
+botda14,exceptions,6
+botda14,hold_slack_ns,0.123498
+botda14,max_delays_ns,9.5238
+botda14,period_ns,9.5238
+botda14,power_mw,134.423
+botda14,setup_slack_ns,0.802475
+botda14,synth_cells,23813
+botda14,timed_endpoints,25459
+botda14,wire_length_um,1.57247e+06
 botda_115,bench_fit_cycles_per_bin,8
-botda_115,cell_area_um2,505779
+botda_115,cell_area_um2,504144
 botda_115,core_area_um2,8.65013e+06
 botda_115,die_area_um2,9.3229e+06
-botda_115,excepted_endpoints,8414
+botda_115,excepted_endpoints,8416
 botda_115,exceptions,6
-botda_115,hold_slack_ns,0.150787
+botda_115,hold_slack_ns,0.136917
 botda_115,max_delays_ns,8.6957
 botda_115,period_ns,8.6957
-botda_115,power_mw,140.226
-botda_115,setup_slack_ns,0.353361
-botda_115,synth_cells,21956
-botda_115,timed_endpoints,26213
-botda_115,wire_length_um,1.39092e+06
+botda_115,power_mw,140.947
+botda_115,setup_slack_ns,0.335989
+botda_115,synth_cells,21993
+botda_115,timed_endpoints,26219
+botda_115,wire_length_um,1.39929e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
@@ -69,20 +83,34 @@ botda_fiber,setup_slack_ns,1.11648
 botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
 botda_fiber,wire_length_um,950605
+botda_fiber14,bench_updates_per_cycle,1
+botda_fiber14,cell_area_um2,358623
+botda_fiber14,core_area_um2,581018
+botda_fiber14,die_area_um2,1.74305e+06
+botda_fiber14,excepted_endpoints,5286
+botda_fiber14,exceptions,6
+botda_fiber14,hold_slack_ns,0.091117
+botda_fiber14,max_delays_ns,9.5238
+botda_fiber14,period_ns,9.5238
+botda_fiber14,power_mw,26.0708
+botda_fiber14,setup_slack_ns,1.00194
+botda_fiber14,synth_cells,18548
+botda_fiber14,timed_endpoints,16227
+botda_fiber14,wire_length_um,955195
 botda_fiber_115,bench_updates_per_cycle,1
-botda_fiber_115,cell_area_um2,351910
+botda_fiber_115,cell_area_um2,351847
 botda_fiber_115,core_area_um2,581018
 botda_fiber_115,die_area_um2,1.74305e+06
-botda_fiber_115,excepted_endpoints,5278
+botda_fiber_115,excepted_endpoints,5282
 botda_fiber_115,exceptions,6
-botda_fiber_115,hold_slack_ns,0.095291
+botda_fiber_115,hold_slack_ns,0.09822
 botda_fiber_115,max_delays_ns,8.6957
 botda_fiber_115,period_ns,8.6957
-botda_fiber_115,power_mw,28.4248
-botda_fiber_115,setup_slack_ns,0.177719
-botda_fiber_115,synth_cells,18739
-botda_fiber_115,timed_endpoints,16213
-botda_fiber_115,wire_length_um,942603
+botda_fiber_115,power_mw,28.4881
+botda_fiber_115,setup_slack_ns,0.169602
+botda_fiber_115,synth_cells,18620
+botda_fiber_115,timed_endpoints,16225
+botda_fiber_115,wire_length_um,959352
 botda_fiber_eco,bench_updates_per_cycle,1
 botda_fiber_eco,cell_area_um2,357981
 botda_fiber_eco,core_area_um2,581018
@@ -98,16 +126,16 @@ botda_fiber_eco,synth_cells,18552
 botda_fiber_eco,timed_endpoints,16213
 botda_fiber_eco,wire_length_um,956116
 botda_fiber_sp,bench_updates_per_cycle,1
-botda_fiber_sp,cell_area_um2,364101
-botda_fiber_sp,core_area_um2,1.22435e+06
-botda_fiber_sp,die_area_um2,1.22435e+06
-botda_fiber_sp,excepted_endpoints,5578
+botda_fiber_sp,cell_area_um2,362949
+botda_fiber_sp,core_area_um2,1.22493e+06
+botda_fiber_sp,die_area_um2,1.22493e+06
+botda_fiber_sp,excepted_endpoints,5582
 botda_fiber_sp,exceptions,6
-botda_fiber_sp,hold_slack_ns,0.122107
+botda_fiber_sp,hold_slack_ns,0.103412
 botda_fiber_sp,max_delays_ns,9.5238
 botda_fiber_sp,period_ns,9.5238
-botda_fiber_sp,power_mw,29.6607
-botda_fiber_sp,setup_slack_ns,1.17172
-botda_fiber_sp,synth_cells,18936
-botda_fiber_sp,timed_endpoints,17043
-botda_fiber_sp,wire_length_um,875299
+botda_fiber_sp,power_mw,29.4828
+botda_fiber_sp,setup_slack_ns,1.1994
+botda_fiber_sp,synth_cells,18913
+botda_fiber_sp,timed_endpoints,17055
+botda_fiber_sp,wire_length_um,877879
