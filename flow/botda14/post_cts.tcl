@@ -2,6 +2,15 @@
 # post_cts.tcl : partition repair after the tree, reset port buffer kept
 # ------------------------------------------------------------------------------
 
+# Chain port buffers at their pins
+# The first layout left the partition's chain port buffers where global
+# placement put them, up to 900 um from their pins, which gave the top a
+# 0.175 pF pin and 1.12 ns edges on a chain net. The 115 MHz grade's script
+# stands each at its pin before the repair, as in that grade.
+source flow/botda_fiber_115/port_buffers.tcl
+estimate_parasitics -placement
+repair_design_helper
+
 source flow/botda_fiber/post_cts.tcl
 
 # Reset port buffer

@@ -12,7 +12,7 @@ R14_FIBER = $(R14)/botda_fiber
 R14_TOP   = $(R14)/botda
 
 R14_FIBER_VARS = FIBER=$(R14_FIBER) FIBER_CONFIG=flow/botda14/fiber_config.mk FIBER_RTL="$(ECO_FIBER_RTL)" \
-                 FIBER_CTS_EXTRA=flow/botda14/post_cts.tcl \
+                 FIBER_CTS_EXTRA="flow/botda14/post_cts.tcl flow/botda_fiber_115/port_buffers.tcl" \
                  RUNS=$(R14)/runs.txt
 R14_FIBER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_FIBER_VARS)
 
