@@ -62,7 +62,8 @@ LEVELS = {
 # Release 1.2 keeps release 1.1's top database and H-tree, and takes every
 # other view from the metal fix's folders and sign-off runs. Release 1.3 has
 # release 1.2's partition and a top of its own. Release 2.1, the 115 MHz
-# grade, has both levels and constraints of its own.
+# grade, has both levels and constraints of its own, and so has release 2.2.
+# Release 1.4 lays out both levels anew, with release 1.3's top scripts.
 RELEASE_PATHS = {
     "1.1": [],
     "1.2": [
@@ -83,7 +84,27 @@ RELEASE_PATHS = {
         ("build/density/", "build/botda13/density/"),
         ("flow/botda/", "flow/botda13/"),
     ],
+    "1.4": [
+        ("build/signoff/botda_fiber/", "build/signoff/botda_fiber14/"),
+        ("build/signoff/botda/", "build/signoff/botda14/"),
+        ("build/botda_fiber/", "build/botda14/botda_fiber/"),
+        ("build/botda/", "build/botda14/botda/"),
+        ("build/checks/", "build/botda14/botda/checks/"),
+        ("build/density/", "build/botda14/density/"),
+        ("flow/botda/", "flow/botda13/"),
+    ],
     "2.1": [
+        ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_115/"),
+        ("build/signoff/botda/", "build/signoff/botda_115/"),
+        ("build/botda_fiber/", "build/g115/botda_fiber/"),
+        ("build/botda/", "build/g115/botda/"),
+        ("build/checks/", "build/g115/botda/checks/"),
+        ("build/density/", "build/g115/density/"),
+        ("flow/botda/", "flow/botda13/"),
+        ("constraints/botda_fiber.sdc", "constraints/botda_fiber_115.sdc"),
+        ("constraints/botda.sdc", "constraints/botda_115.sdc"),
+    ],
+    "2.2": [
         ("build/signoff/botda_fiber/", "build/signoff/botda_fiber_115/"),
         ("build/signoff/botda/", "build/signoff/botda_115/"),
         ("build/botda_fiber/", "build/g115/botda_fiber/"),
@@ -104,7 +125,11 @@ RELEASE_EXTRAS = {
     "2.1": [("build/g115/botda/checks/scan_description.txt", "test/scan_chains.txt"),
             ("build/g115/botda/checks/chain_balance.txt", "test/chain_balance.txt"),
             ("build/g115/botda/checks/drain/netlist.txt", "notes/drain_latency.txt")],
+    "1.4": [("build/botda14/botda/checks/scan_description.txt", "test/scan_chains.txt"),
+            ("build/botda14/botda/checks/chain_balance.txt", "test/chain_balance.txt"),
+            ("build/botda14/botda/checks/drain/netlist.txt", "notes/drain_latency.txt")],
 }
+RELEASE_EXTRAS["2.2"] = RELEASE_EXTRAS["2.1"]
 release_paths = RELEASE_PATHS["1.1"]
 
 

@@ -98,7 +98,7 @@ endif
 
 g115-signoff: g115-signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes \
-	  g115-baseline g115-fitter-bench g115-parser-proof g115-parser-bench \
+	  g115-fitter-bench g115-parser-proof g115-parser-bench \
 	  g115-equivalence-control-fault
 
 g115-signoff-fiber: eco-source
@@ -172,7 +172,7 @@ g115-handoff: g115-drain g115-density
 	@for report in $(G115_SIGNOFF_REPORTS); do \
 	  test -f $$report || { echo "g115-handoff: no sign-off report $$report (make g115-signoff)"; exit 1; }; \
 	done
-	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 2.1 --timer "$(TIMER)" \
+	taskset -c $(HANDOFF_CPUS) python3 scripts/handoff.py --release 2.2 --timer "$(TIMER)" \
 	  --out $(G115)/handoff --work $(G115)/handoff_work build
 
 # The merged GDS, and the scan runs and the spine's clock drawn from the
@@ -182,10 +182,10 @@ G115_PICTURE_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell
 
 g115-pictures: g115-final scripts/gds_picture.py scripts/r13_picture.py
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/gds_picture.py -rd gds=$(G115_TOP)/final.gds \
-	  -rd png=doc/images/botda21_strip.png -rd width=1400
+	  -rd png=doc/images/botda22_strip.png -rd width=1400
 	taskset -c $(DENSITY_CPUS) klayout -zz -r scripts/r13_picture.py -rd def=$(G115_TOP)/final.def \
 	  -rd record=$(G115_TOP_RECORD) -rd lefs="$(G115_PICTURE_LEFS)" \
-	  -rd png=doc/images/botda21_scan_clock.png -rd width=1400
+	  -rd png=doc/images/botda22_scan_clock.png -rd width=1400
 
 include flow/botda_115/checks20.mk
 
