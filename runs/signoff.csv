@@ -28,19 +28,19 @@ botda13,synth_cells,23703
 botda13,timed_endpoints,25453
 botda13,wire_length_um,1.57593e+06
 botda14,bench_fit_cycles_per_bin,8
-botda14,cell_area_um2,513513
+botda14,cell_area_um2,515867
 botda14,core_area_um2,8.65013e+06
 botda14,die_area_um2,9.3229e+06
 botda14,excepted_endpoints,8248
 botda14,exceptions,6
-botda14,hold_slack_ns,0.123498
+botda14,hold_slack_ns,0.131403
 botda14,max_delays_ns,9.5238
 botda14,period_ns,9.5238
-botda14,power_mw,134.423
-botda14,setup_slack_ns,0.802475
-botda14,synth_cells,23813
+botda14,power_mw,134.557
+botda14,setup_slack_ns,1.07012
+botda14,synth_cells,23672
 botda14,timed_endpoints,25459
-botda14,wire_length_um,1.57247e+06
+botda14,wire_length_um,1.63072e+06
 botda_115,bench_fit_cycles_per_bin,8
 botda_115,cell_area_um2,504144
 botda_115,core_area_um2,8.65013e+06
@@ -84,19 +84,19 @@ botda_fiber,synth_cells,18547
 botda_fiber,timed_endpoints,16207
 botda_fiber,wire_length_um,950605
 botda_fiber14,bench_updates_per_cycle,1
-botda_fiber14,cell_area_um2,358623
+botda_fiber14,cell_area_um2,358578
 botda_fiber14,core_area_um2,581018
 botda_fiber14,die_area_um2,1.74305e+06
-botda_fiber14,excepted_endpoints,5286
+botda_fiber14,excepted_endpoints,5282
 botda_fiber14,exceptions,6
-botda_fiber14,hold_slack_ns,0.091117
+botda_fiber14,hold_slack_ns,0.076995
 botda_fiber14,max_delays_ns,9.5238
 botda_fiber14,period_ns,9.5238
-botda_fiber14,power_mw,26.0708
-botda_fiber14,setup_slack_ns,1.00194
+botda_fiber14,power_mw,26.0762
+botda_fiber14,setup_slack_ns,1.007
 botda_fiber14,synth_cells,18548
-botda_fiber14,timed_endpoints,16227
-botda_fiber14,wire_length_um,955195
+botda_fiber14,timed_endpoints,16225
+botda_fiber14,wire_length_um,963348
 botda_fiber_115,bench_updates_per_cycle,1
 botda_fiber_115,cell_area_um2,351847
 botda_fiber_115,core_area_um2,581018
