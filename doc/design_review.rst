@@ -288,3 +288,29 @@ DR-27 The comparison bench needs release 2.1's  2.1's side is a copy made by a s
       build, whose modules have the same        name, the kit's cells and macros aside.  two halves of a word swapped)
       names.
 ===== ========================================= ======================================== ================================
+
+9 Release 1.4, 2.2 and 3.0, the drain schedule
+==============================================
+
+A fiber whose window never closes (an unused fiber, or a pump that has
+failed) held the drain schedule of all four, and clearing its bit in
+``DRAIN_MASK`` did not release it (interface specification, sections 6.2
+and 8). The following table gives the fault, its fix in every release built
+from the current RTL, and the tests that cover it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Fix                                      Covered by
+===== ========================================= ======================================== ================================
+DR-28 The spine waited for the last sum of a    While the spine waits for a fiber whose  ``make drain-mask-bench`` (12
+      fiber whose drain command its partition   bit is clear, it sends a withdraw        runs on the three designs),
+      held until the window closed, and read    command. A partition whose drain has not ``make drain-mask-before`` (the
+      ``DRAIN_MASK`` only when it chose the     started drops the held command and       tests of an unused fiber and a
+      next fiber. After reset the first         answers with a withdrawn flit, which     stopped pump fail on the RTL
+      command went to fiber 0 before the first  ends the wait. A started drain runs      before the fix), locked benches
+      packet could be taken.                    whole and ends it with its last sum.
+===== ========================================= ======================================== ================================
+
+The withdraw command is a drain command with address bit 0 set, because the
+locked partition bench requires heads of operations 2 and 3 to be dropped.
+No bench reaches a withdraw command that meets a drain in the cycle in which
+it starts, which sections 4.5 and 8 of the interface specification settle.

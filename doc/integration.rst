@@ -437,7 +437,7 @@ to 0.766 ns at the fast one.
 
 The spare groups keep their count and mix: 27 groups of 19 cells in the
 top, 20 in the spine and 7 in the north band, in the places that release
-1.1 gave them (section 8, and the release notes, section 5), and the
+1.1 gave them (section 8, and the release notes, section 7), and the
 partition's 16 groups as release 1.2 left them. The top's groups stand at
 the following places, lower left corners, in um.
 
@@ -674,3 +674,28 @@ integration:
 * The strip draws 140.23 mW at the workload, typical corner, against
   148.71 mW (run r18).
 * The hand-off's manifest names release 2.1 and its commit.
+
+14 Releases 1.4 and 2.2
+=======================
+
+Releases 1.4 and 2.2 take the places of releases 1.3 and 2.1 in their
+grades with the same ports, pin shapes, pin order, outlines, port budgets
+and constraints, so every section above holds for them, and ``make
+r14-signoff``, ``make r14-handoff``, ``make g115-signoff`` and ``make
+g115-handoff`` build them. Both levels of each are laid out anew. The
+following differs for integration:
+
+* A fiber whose bit in ``DRAIN_MASK`` is clear no longer holds the drains of
+  the other fibers (interface specification, section 6.2). Software clears
+  the bit of an unused fiber, or of one whose pump has stopped, in its first
+  configuration packet or at any later time. A frame already draining is
+  sent whole, and a window that closed while the bit was clear is drained,
+  whole, once the bit is set again.
+* The chain carries the withdraw command and the withdrawn flit (section
+  5.1 of that specification) between the spine and the partitions only.
+  No port changes.
+* Release 1.4's partition is clocked later behind its clock pin than
+  release 1.3's (1.741 ns against 1.269 ns mean at the slow
+  corner), which its timing views carry, and the top's delay chains take up
+  to twelve buffers to match the spine to it.
+* The hand-offs' manifests name releases 1.4 and 2.2 and their commit.

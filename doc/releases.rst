@@ -5,14 +5,197 @@ Alappuzha-BOTDA release notes
 Alappuzha-BOTDA is the probe channelizer and gain fitter of a four-fiber
 BOTDA interrogator in IHP SG13G2, built in a 105 MHz grade (releases 1.x)
 and a 115 MHz grade (releases 2.x) with the same function, ports, pin
-shapes, pin order and outlines. Release 3.0, a 105 MHz derivative with two
+shapes, pin order and outlines. The newest releases are 1.4 and 2.2, which
+repair the drain schedule. Release 3.0, a 105 MHz derivative with two
 single-port sum banks a partition and a smaller strip, is in progress and
-has no notes here yet (run r20 records its first full pass).
+has no notes here yet (runs r20 and r21 record its layouts).
 
-1 Release 2.1, 115 MHz
+1 Release 2.2, 115 MHz
 ======================
 
-Release 2.1 takes the place of release 2.0 as the 115 MHz grade's newest
+Release 2.2 takes the place of release 2.1 as the 115 MHz grade's newest
+release. It repairs the drain schedule (interface specification, section
+6.2; design review, section 9): a fiber whose window never closes, an
+unused fiber or one whose pump has failed, no longer holds the results of
+the other fibers, and clearing its bit in ``DRAIN_MASK`` withdraws a drain
+command that it holds. The repair changes the RTL of both levels
+(``fiber_chain``, ``fiber_sequencer`` and ``spine_chain``), so both levels
+are laid out anew with release 2.1's flows and settings, with the same
+ports, pin shapes, pin order, outlines and locked limits.
+
+* A withdraw command is a drain command with address bit 0 set, and a
+  partition that drops a held command answers with a withdrawn flit (kind
+  3). Every other command, flit and cycle of the chain is as in release
+  2.1, and the locked benches pass unchanged.
+* The partition's reset tree script now follows only the buffer branch
+  from the synchronizer to the bypass mux, since the new scan stitch ends a
+  chain at the synchronizer's second stage.
+
+Both levels gave SIGNOFF PASS under the locked 115 MHz limits in run r21
+(the partition also with the release bars), the partition's boundary frozen against release 1.2's and the top's against
+release 1.3's through committed boundary files (``signoff/frozen``). Flat
+timing closes in both modes at three corners, and the grade's own checks
+pass. Section 1.1 gives the figures.
+
+.. image:: images/botda22_scan_clock.png
+   :width: 700
+   :alt: Release 2.2 scan segments, runs, latches and the spine's clock taps
+
+The picture shows release 2.2's scan runs and clock taps (``make
+g115-pictures``), drawn as release 1.3's.
+
+1.1 Targets and results
+-----------------------
+
+The following table gives release 2.2 against the targets at 8.6957 ns and
+release 2.1's figures (run r18). Sign-off figures are each level's own, the
+top's with the partition's views; "flat" figures time both levels together
+with their extraction. All release 2.2 figures come from run r21.
+
+=============================== ============== ========================= =========================
+Target                          Limit          Release 2.1 (r18)         Release 2.2 (r21)
+=============================== ============== ========================= =========================
+Setup, slow, 5% OCV             >= 0 ns        +0.178 / +0.353 ns        +0.170 / +0.336 ns
+                                               (flat +0.185)             (flat +0.167)
+Hold, fast                      >= 0 ns        +0.095 / +0.151 ns        +0.098 / +0.137 ns
+                                               (flat +0.116)             (flat +0.102)
+Hold, slow, top                 >= 0 ns        +0.461 ns                 +0.428 ns
+Chain hops, hold, fast (flat)   >= 0.35 ns     +0.426 ns                 +0.412 ns
+Insertion delay (flat)          <= 5.1 ns      2.396 ns                  1.987 ns
+Tap arrival spread, slow (flat) <= 100 ps      9 ps                      8 ps
+Skew, slow (flat)               <= 0.350 ns    0.177 ns                  0.251 ns
+Spine minus partitions, mean    <= 50 ps       +5 ps                     +20 ps
+arrival, slow (flat)
+Flops per scan chain            <= 769         737                       738
+Shift hold at the 16 latches    >= 0 ns        +0.185 ns (flat, fast),   +0.186 ns (flat, fast),
+(D), fast                                      +0.185 (sign-off)         +0.184 (sign-off)
+Utilization of the partition    <= 52.0%       51.3%                     51.3%
+Hold buffers                    < 10% area     1.45% / 3.22%             1.31% / 2.60%
+Static IR drop per level        <= 1.5%        0.02% / 0.32%             0.02% / 0.33%
+DC current density, worst       LEF limits     5.6% / 39.4% (Metal1)     6.7% / 34.0% (Metal1)   
+Antenna ratio, strict deck      <= 180         168.5 / 168.3             168.7 / 170.0
+DRC, extra rules                0 markers      0 / 0 (862 rules)         not run / 0             
+Spare groups                    16 / 27        16 (none used) / 27       16 / 27
+Fit cycles per bin              <= 8.0         8.0                       8.0
+Drain latency                   6 cycles       6 edges, RTL and          6 edges, RTL and
+                                               netlists                  netlists
+Power, workload, typical        <= 144.25 mW   28.42 / 140.23 mW         28.49 / 140.95 mW
+=============================== ============== ========================= =========================
+
+1.2 Make targets
+----------------
+
+At the head, ``make signoff`` or ``make g115-signoff`` signs off release
+2.2 and ``make g115-handoff`` writes its hand-off folder, all in
+``build/g115``. The targets are release 2.0's (section 4.2), with
+``g115-baseline`` left out: it times release 1.3's layouts, which build
+at commit f7941c8, and its list decided release 2.0's RTL changes.
+
+2 Release 1.4, 105 MHz
+======================
+
+Release 1.4 takes the place of release 1.3 as the 105 MHz grade's newest
+release, with the drain schedule repair of release 2.2. Release 1.3 is
+release 1.2's partition, which is release 1.1's base layers with the
+``FORMAT`` register made in metal from spare cells, under a top of its own.
+A metal fix of those base layers cannot carry a change of the chain's
+logic, so release 1.4 lays out both levels anew from the RTL: the partition
+from the RTL with the sample format (release 1.2's patched sources) with
+release 1.1's partition flow, and the top with release 1.3's top flow, both
+in ``build/botda14``. The ports, pin shapes, pin order and outlines are
+release 1.2's partition and release 1.3's top, which the frozen checks hold
+through the committed boundary files. The metal fix's scripts and patches
+(``eco/``) stay in the tree for releases 1.2 and 1.3, which build at commit
+f7941c8.
+
+* The new partition's tree has a mean latency of 1.743 ns at the slow
+  corner against release 1.2's 1.259 ns, so the top's delay chains take up
+  to twelve buffers (``SPINE_DELAY_MOST``), and the route ECO sizes them
+  from two sizes, since it tries every set.
+* The repair after the partition's tree left the reset synchronizer on the
+  reset pin, which sign-off's port buffer rule refuses, so the partition's
+  hook puts a buffer back at the pin (``flow/botda14/post_cts.tcl``).
+* The partition's spare groups are all unused, and its ``FORMAT`` path is
+  synthesized with the rest, not made in metal.
+
+Both levels gave SIGNOFF PASS under the locked 105 MHz limits in run r21,
+without the release bars. Section 2.1 gives the figures.
+
+.. image:: images/botda14_strip.png
+   :width: 700
+   :alt: Merged GDS of the release 1.4 strip
+
+The picture is release 1.4's merged GDS (``make r14-pictures``).
+
+2.1 Targets and results
+-----------------------
+
+The following table gives release 1.4 against the targets at 9.5238 ns and
+release 1.3's figures (runs r14 and r16). All release 1.4 figures come from
+run r21.
+
+=============================== ============== ========================= =========================
+Target                          Limit          Release 1.3 (r14, r16)    Release 1.4 (r21)
+=============================== ============== ========================= =========================
+Setup, slow, 5% OCV             >= 0 ns        +0.630 / +0.687 ns        +1.007 / +1.070 ns
+                                               (flat +0.510)             (flat +0.951)
+Hold, fast                      >= 0 ns        +0.087 / +0.127 ns        +0.077 / +0.131 ns
+                                               (flat +0.107)             (flat +0.099)
+Hold, slow, top                 >= 0 ns        +0.429 ns                 +0.327 ns
+Chain hops, hold, fast (flat)   >= 0.35 ns     +0.503 ns                 +0.420 ns
+Insertion delay (flat)          <= 5.1 ns      1.996 ns                  2.530 ns
+Tap arrival spread, slow (flat) <= 100 ps      3 ps                      6 ps
+Skew, slow (flat)               <= 0.350 ns    0.270 ns                  0.214 ns
+Spine minus partitions, mean    <= 50 ps       -2 ps                     +24 ps
+arrival, slow (flat)
+Flops per scan chain            <= 769         734                       733
+Shift hold at the 16 latches    >= 0 ns        +0.202 ns (flat, fast),   +0.178 ns (flat, fast),
+(D), fast                                      +0.210 (sign-off)         +0.176 (sign-off)
+Utilization of the partition    52%            52.2% (r12)               52.2%
+Partition clock latency, slow   none           1.269 ns                  1.741 ns
+Hold buffers                    < 10% area     1.34% (r12) / 2.64%       1.30% / 2.37%
+Static IR drop per level        <= 1.5%        0.02% / 0.29%             0.02% / 0.29%
+DC current density, worst       LEF limits     4.6% / 37.7% (Metal1)     not run / 39.7% (Metal1)
+Antenna ratio, strict deck      <= 180         169.0 / 169.2             169.3 / 169.3
+DRC, extra rules                0 markers      0 (862 rules), top        not run
+Spare groups                    16 / 27        16 (7 used) / 27          16 (none used) / 27
+Fit cycles per bin              <= 8.0         8.0                       8.0
+Drain latency                   6 cycles       6 edges (r17)             6 edges, RTL and netlists
+Power, workload, typical        none           26.26 / 134.14 mW         26.08 / 134.56 mW
+=============================== ============== ========================= =========================
+
+2.2 Make targets
+----------------
+
+At the head, ``make signoff`` or ``make r14-signoff`` signs off release 1.4,
+and ``make r14-handoff`` writes its hand-off folder, all in
+``build/botda14``. The following table lists the release's own targets.
+
+========================= =================================================
+Target                    Result
+========================= =================================================
+``make r14-final``,       Release 1.4's partition and top to GDS
+``r14-fiber-final``       (``r14-STAGE`` and ``r14-fiber-STAGE`` for each
+                          stage)
+``make r14-signoff``      The sign-off command on both levels, then the
+                          checks below
+``make r14-checks``,      Chain balance, scan shift and flat timing in both
+``r14-crossings``,        modes at three corners, shift hold at the lockup
+``r14-targets``,          crossings, the layout targets and the drain
+``r14-drain``             latency, with release 1.3's rules and limits
+``make r14-antenna``,     The strict antenna deck, the density deck and
+``r14-density``,          both levels' netlists against their RTL
+``r14-equivalence``
+``make r14-handoff``      Release 1.4's hand-off folder, after its sign-off
+``make r14-pictures``     The pictures of release 1.4
+``make r14-boundary``     The boundary files, from a build of commit
+                          f7941c8 (``BOUNDARY_BUILD``)
+========================= =================================================
+
+3 Release 2.1, 115 MHz
+======================
+
+Release 2.1 took the place of release 2.0 as the 115 MHz grade's newest
 release, with the same function at the ports, the same ports, pin shapes,
 pin order and outlines, and the same locked limits, on new base layers at
 both levels (implementation plan, section 15; run r18). Its commit is
@@ -37,8 +220,9 @@ both levels (implementation plan, section 15; run r18). Its commit is
 
 Both levels gave SIGNOFF PASS under the locked 115 MHz limits with the
 release bars (run r18), and again in one clean, uninterrupted release run
-at commit 78d9e8c with the same figures and GDS (run r19). The README's targets table gives the release's
-figures.
+at commit 78d9e8c with the same figures and GDS (run r19). Section 1.1
+gives the release's figures beside release 2.2's. Release 2.1 builds at
+commit f7941c8.
 
 .. image:: images/botda21_scan_clock.png
    :width: 700
@@ -47,7 +231,7 @@ figures.
 The picture shows release 2.1's scan runs and clock taps (``make
 g115-pictures``), drawn as release 1.3's.
 
-2 Release 2.0, 115 MHz
+4 Release 2.0, 115 MHz
 ======================
 
 Release 2.0, the 115 MHz grade, is commit 4bf0ab7, which run r17 built from a
@@ -103,7 +287,7 @@ Closed by release 2.0:
 The pictures are release 2.0's merged GDS and its scan runs and clock taps
 (``make g115-pictures``), drawn as release 1.3's below.
 
-2.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The following table gives release 2.0, the 115 MHz grade, against the
@@ -157,7 +341,7 @@ Cells, synthesized              about 76,000   19,107            24,880 (101,308
 The top's DRC with the kit's extra rules on this GDS is being rerun to a
 verdict.
 
-2.2 Make targets
+4.2 Make targets
 ----------------
 
 At commit 4bf0ab7, ``make signoff`` or ``make g115-signoff`` signs off
@@ -192,7 +376,7 @@ Target                    Result
 ``make g115-pictures``    The pictures of release 2.0
 ========================= =================================================
 
-3 Release 1.3, 105 MHz
+5 Release 1.3, 105 MHz
 ======================
 
 Release 1.3 is commit cdec69c, which run r16 built from a clean clone
@@ -249,11 +433,11 @@ Closed by release 1.3:
   modes at three corners, and the top's routed netlist is proved equal to
   its RTL.
 
-3.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The following table gives release 1.3's top, on release 1.2's partition,
-against the targets of release 1.1 (section 5.1) and the release's own (run
+against the targets of release 1.1 (section 7.1) and the release's own (run
 r16). Figures that release 1.3 leaves as they were are not repeated.
 
 =============================== ============== ================= ================
@@ -283,10 +467,10 @@ Spare groups in the top         27             27                27, same places
 Power, workload, typical        none           135.06 mW         134.14 mW
 =============================== ============== ================= ================
 
-3.2 Make targets
+5.2 Make targets
 ----------------
 
-Release 1.3 builds from the head with ``make signoff`` and ``make
+Release 1.3 builds at commit f7941c8 with ``make signoff`` and ``make
 r13-handoff`` into ``build/botda13``, with release 1.2's partition from
 ``build/eco``. The following table lists the release's own targets.
 
@@ -309,7 +493,7 @@ Target                    Result
 ``make r13-pictures``     The pictures of release 1.3
 ========================= =================================================
 
-4 Release 1.2, 105 MHz
+6 Release 1.2, 105 MHz
 ======================
 
 Release 1.2 is commit ded6bb9. It adds the register ``FORMAT``, which takes
@@ -326,7 +510,7 @@ work of the fix and the sign-off runs that wrote its figures to
 documents, and leave the layouts unchanged.
 
 Release 1.2 changes only the partition's metal above its base layers (run
-r14 and section 4.1):
+r14 and section 6.1):
 
 * ``FORMAT`` at address 0x04 selects two's complement (0, the reset value)
   or offset binary (1). The interface specification gives it in sections
@@ -350,7 +534,7 @@ Closed by release 1.2:
   the register from the specification. A mutant of each new RTL line is
   caught (18 of 18, ``make eco-mutants``).
 
-4.1 Metal fix
+6.1 Metal fix
 -------------
 
 The fix starts from release 1.1's final partition database. An edit stage
@@ -384,10 +568,10 @@ spares in pale red and the wire of the 70 rerouted nets in blue.
    :width: 450
    :alt: Release 1.2 metal fix of botda_fiber
 
-4.2 Make targets
+6.2 Make targets
 ----------------
 
-Release 1.2 builds from the head with ``make eco-signoff`` and ``make
+Release 1.2 builds at commit f7941c8 with ``make eco-signoff`` and ``make
 eco-handoff`` into ``build/eco``. The following table lists the release's
 own targets.
 
@@ -408,7 +592,7 @@ Target                    Result
 ``eco-mutants``           mutant of each new RTL line
 ========================= =================================================
 
-5 Release 1.1, 105 MHz
+7 Release 1.1, 105 MHz
 ======================
 
 Release 1.1 is commit 3a5dc82, which run r12 built from a clean clone
@@ -419,7 +603,7 @@ outlines, constraints and H-tree of 1.0 (run r11 records the work):
 
 * Every level holds groups of spare cells for fixes in metal: 16 groups in
   the partition and 27 in the top, 1.09% and 1.27% of each level's
-  standard-cell area (section 5.2).
+  standard-cell area (section 7.2).
 * Each level's synchronized reset is an 8-way buffer tree built from the
   clusters of its loads, four levels deep in the partition and five in the
   top, in place of the serial chains that repair had strung (20 and 22
@@ -444,7 +628,7 @@ four partition copies, each with its four sum SRAMs in two rows, two on
 each side of the spine, whose result SRAMs sit at its north and south
 ends.
 
-5.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The following table holds each target of the specification against the
@@ -488,14 +672,14 @@ Cells, all levels               about 76,000   17,849 (logic)    93,675         
 =============================== ============== ================= ================= =====
 
 The table gives release 1.1's figures. Release 1.2 changed only the
-partition's metal (section 4.1).
+partition's metal (section 6.1).
 
 The top's DRC with the kit's extra rules ran clean on the release 1.1 GDS
 (r13), after a first attempt beside other runs ran out of memory. The
 partition's record run in r13 ran its drc check with the extra rules too
 (a release run leaves them out above 10,000 cells) and passed.
 
-5.2 Spare cells
+7.2 Spare cells
 ---------------
 
 Each spare group holds two ``sg13g2_inv_1``, an ``sg13g2_inv_4``, an
@@ -537,10 +721,10 @@ partition, the second the top with its partitions as blocks.
    :width: 700
    :alt: Spare groups and reset tree of botda
 
-5.3 Make targets
+7.3 Make targets
 ----------------
 
-Release 1.1 builds from the head with ``make signoff-r11`` and ``make
+Release 1.1 builds at commit f7941c8 with ``make signoff-r11`` and ``make
 handoff`` into ``build/botda_fiber`` and ``build/botda``. The following
 table lists its own targets. ``make final-fiber``, ``make final-top`` and
 ``make checks`` build and check the same layouts.
@@ -563,14 +747,14 @@ Target                    Result
                           drawn from its DEF
 ========================= =================================================
 
-6 Release 1.0, 105 MHz
+8 Release 1.0, 105 MHz
 ======================
 
 Release 1.0 is commit 4ac4959, which run r09 built from a clean clone with
 ``make signoff SIGNOFF_FLAGS=--release``. Both levels signed off at every
 target.
 
-7 Closed in releases 1.1 to 1.3
+9 Closed in releases 1.1 to 1.3
 ===============================
 
 The following items were closed in releases 1.1 to 1.3.

@@ -32,6 +32,10 @@ r16    both         release        +0.687    0      +0.127   3,311    0    509,1
 r17    botda_fiber  sign-off       +0.246    0      +0.107   1        0    363,548   115 MHz grade partition, record
 r17    botda        sign-off       +1.224    0      +0.129   2,001    0    529,707   115 MHz grade top, record
 r17    both         release        +1.224    0      +0.129   2,001    0    529,707   Release 2.0, clean checkout
+r21    botda_fiber  sign-off       +1.007    0      +0.077   n/a      0    358,578   Release 1.4 partition, record
+r21    botda        sign-off       +1.070    0      +0.131   2,284    0    515,867   Release 1.4 top, record
+r21    botda_fiber  sign-off       +0.170    0      +0.098   1        0    351,847   Release 2.2 partition, release
+r21    botda        sign-off       +0.336    0      +0.137   723      0    504,144   Release 2.2 top, record
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
