@@ -31,8 +31,8 @@ ports, pin shapes, pin order, outlines and locked limits.
   from the synchronizer to the bypass mux, since the new scan stitch ends a
   chain at the synchronizer's second stage.
 
-Both levels gave SIGNOFF PASS under the locked 115 MHz limits in run r21
-(the partition also with the release bars), the partition's boundary frozen against release 1.2's and the top's against
+Both levels gave SIGNOFF PASS under the locked 115 MHz limits with the
+release bars in run r21, the partition's boundary frozen against release 1.2's and the top's against
 release 1.3's through committed boundary files (``signoff/frozen``). Flat
 timing closes in both modes at three corners, and the grade's own checks
 pass. Section 1.1 gives the figures.
@@ -118,8 +118,8 @@ f7941c8.
 * The partition's spare groups are all unused, and its ``FORMAT`` path is
   synthesized with the rest, not made in metal.
 
-Both levels gave SIGNOFF PASS under the locked 105 MHz limits in run r21,
-without the release bars. Section 2.1 gives the figures.
+Both levels gave SIGNOFF PASS under the locked 105 MHz limits with the
+release bars in run r21. Section 2.1 gives the figures.
 
 .. image:: images/botda14_strip.png
    :width: 700

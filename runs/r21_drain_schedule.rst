@@ -152,8 +152,11 @@ Run                                        Verdict
 ``botda_fiber_115 --record``               SIGNOFF PASS, 30 passed
 ``botda_fiber_115 --release``              SIGNOFF PASS, 31 passed (record 16 of 16)
 ``botda_115 --record``                     SIGNOFF PASS, 31 passed
+``botda_115 --release``                    SIGNOFF PASS, 32 passed
 ``botda_fiber14 --record``                 SIGNOFF PASS, 30 passed (final partition)
 ``botda14 --record``                       SIGNOFF PASS, 31 passed (final layouts)
+``botda_fiber14 --release``                SIGNOFF PASS, 31 passed
+``botda14 --release``                      SIGNOFF PASS, 32 passed
 ``botda_fiber_sp --record``                SIGNOFF PASS, 29 passed
 ``botda_sp``, every check but drc          FAIL: routing, 108 Metal4 shorts at the partitions'
 (partial)                                  south edge; 28 passed
@@ -175,8 +178,8 @@ steps in 1,739 s (``runs/r21_ci.txt``), beside the ``botda14`` sign-off.
 5 Not run or open
 =================
 
-* Release runs (``--release``) of ``botda_fiber14``, ``botda14`` and
-  ``botda_115``, and a release run from a clean checkout, were not made.
+* A release run of releases 1.4 and 2.2 from a clean checkout was not
+  made; their release runs used the working build.
 * The kit's extra DRC rules on release 1.4's top and on both partitions,
   the DC current density of release 1.4's partition, ``make r14-handoff``
   and the hand-off of release 3.0 were not run.
