@@ -141,11 +141,23 @@ level's own extraction.
 ==================
 
 The supply pins are the sides of the block's TopMetal2 ring, VDD and VSS,
-each on both the north and the south edge, along the block's full width
-(VDD 10.32 to 6,840.72 um, VSS 24.32 to 6,826.72 um). The chip's grid should
-join them along their length on both edges. The block holds a static drop
-of 1.5% of each rail, so the chip's own grid may take the other 1.5% of the
-3% budget. The following table gives the static drop that sign-off found in
+each on both the north and the south edge, along the block's full width.
+Each side is 10 um wide. The following table gives the pins of releases 1.4
+and 2.2, whose two rings stand 5 um apart, as the kit's TopMetal2 rule
+TM2.bR asks beside lines wider than 5 um. The rings of releases 1.0 to 1.3,
+2.0 and 2.1 stand 4 um apart, which breaks that rule, with VSS 1 um further
+out (x 24.32 to 6,826.72 um, y 25.58 to 35.58 and 1,325.22 to 1,335.22 um).
+
+======= ===================== ================================================
+Net     x (um)                y, south and north side (um)
+======= ===================== ================================================
+VDD     10.32 to 6,840.72     11.58 to 21.58, 1,339.22 to 1,349.22
+VSS     25.32 to 6,825.72     26.58 to 36.58, 1,324.22 to 1,334.22
+======= ===================== ================================================
+
+The chip's grid should join them along their length on both edges. The
+block holds a static drop of 1.5% of each rail, so the chip's own grid may
+take the other 1.5% of the 3% budget. The following table gives the static drop that sign-off found in
 each level at the workload's activity, with the partition as its own block.
 
 =============== ================== ==================
@@ -679,8 +691,8 @@ integration:
 =======================
 
 Releases 1.4 and 2.2 take the places of releases 1.3 and 2.1 in their
-grades with the same ports, pin shapes, pin order, outlines, port budgets
-and constraints, so every section above holds for them, and ``make
+grades with the same ports, signal pin shapes, pin order, outlines, port
+budgets and constraints, so every section above holds for them, and ``make
 r14-signoff``, ``make r14-handoff``, ``make g115-signoff`` and ``make
 g115-handoff`` build them. Both levels of each are laid out anew. The
 following differs for integration:
@@ -698,4 +710,7 @@ following differs for integration:
   release 1.3's (1.741 ns against 1.269 ns mean at the slow
   corner), which its timing views carry, and the top's delay chains take up
   to twelve buffers to match the spine to it.
+* The VSS pins, the sides of the inner ring, lie 1 um nearer the core than
+  in releases 1.3 and 2.1 and are 2 um shorter (section 5), so that the
+  rings keep the 5 um of rule TM2.bR. VDD's pins are unchanged.
 * The hand-offs' manifests name releases 1.4 and 2.2 and their commit.

@@ -619,7 +619,10 @@ the drop, because the technology LEF gives 20 ohm per cut: straps every
 and every 16.72 um gave 1.8%. The Metal5 straps over the SRAMs are 2.0 um
 wide, every 20.16 um per net. The top has a ring and TopMetal2
 straps over the strip that join the partitions' TopMetal1 pins, and the
-spine has its own Metal1, Metal5 and TopMetal1 grid. The supply is fed
+spine has its own Metal1, Metal5 and TopMetal1 grid. The ring's VDD and VSS
+sides are 10 um wide on TopMetal1 and TopMetal2, with VSS inside, 5 um from
+the core and 5 um from VDD, because the kit's recommended rule TM2.bR asks
+5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um. The supply is fed
 along the north and south edges of the ring. The static IR drop limit of 3%
 per rail is shared out as 1.5% in a partition and 1.5% in the top, because
 the two drops add.

@@ -21,7 +21,10 @@ gds   = "build/botda14/botda/final.gds"
 # Release 1.4 lays out the top anew with release 1.3's flow, on a partition
 # laid out anew. Chip integration must see no change at the boundary, so the
 # ports, pin shapes, pin order and outline are held to release 1.3's top,
-# whose boundary file was cut from its final DEF (make r14-boundary).
+# whose boundary file was cut from its final DEF (make r14-boundary). The VSS
+# pins are the exception: they lie 1 um nearer the core, so that the rings
+# keep the 5 um of the kit's TopMetal2 rule TM2.bR. This check passes with
+# them moved, so it holds the signal pins only.
 [frozen]
 start  = "signoff/frozen/botda_13.def"
 keep   = ["ports", "pins", "pin_order", "outline"]

@@ -20,7 +20,10 @@ gds   = "build/g115/botda/final.gds"
 
 # The grade lays out the top anew with release 1.3's flow on the grade's
 # partition. Either grade must drop into one chip floorplan, so the ports,
-# pin shapes, pin order and outline are held to release 1.3's top.
+# pin shapes, pin order and outline are held to release 1.3's top. The VSS
+# pins are the exception: they lie 1 um nearer the core, so that the rings
+# keep the 5 um of the kit's TopMetal2 rule TM2.bR. This check passes with
+# them moved, so it holds the signal pins only.
 [frozen]
 start  = "signoff/frozen/botda_13.def"
 keep   = ["ports", "pins", "pin_order", "outline"]

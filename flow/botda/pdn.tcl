@@ -19,8 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
-  -core_offsets 6.0
+# TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs beside
+# them for more than 50 um (the kit's recommended rule TM2.bR), so the two
+# rings stand 5 um apart. The inner ring (VSS) moves out to the core by 1 um
+# and the outer ring (VDD) stays where it was.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
+  -core_offsets 5.0
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 

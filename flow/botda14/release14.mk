@@ -38,7 +38,7 @@ R14_CHECK_VARS = R13=$(R14_TOP) R13_FIBER=$(R14_FIBER) R13_FIBER_RECORD=$(R14_FI
 R14_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_CHECK_VARS)
 
 .PHONY: r14-signoff r14-signoff-fiber r14-signoff-top r14-checks r14-targets r14-crossings r14-drain \
-        r14-equivalence r14-antenna r14-density r14-handoff r14-pictures r14-boundary
+        r14-equivalence r14-antenna r14-wide-space r14-density r14-handoff r14-pictures r14-boundary
 
 # The inner makes define the stage rules for release 1.4's folders, so the
 # outer rules stand only outside them.
@@ -72,7 +72,8 @@ $(R14_TOP)/fiber_clock.txt: $(R14_FIBER)/final.v $(R14_FIBER)/reports/final_func
 # Both frozen checks start from the boundary files of release 1.2's partition
 # and release 1.3's top (signoff/frozen), so no earlier release is built.
 r14-signoff: r14-signoff-top
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r14-checks r14-crossings r14-targets r14-drain
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r14-checks r14-crossings r14-targets r14-drain \
+	  r14-wide-space
 
 r14-signoff-fiber: $(ECO_SRC)/applied
 	$(R14_FIBER_MAKE) final-fiber
@@ -139,6 +140,11 @@ r14-pictures: r14-final scripts/gds_picture.py scripts/r13_picture.py
 	  -rd lefs="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_SRAMS)/lef/$(TOP_SRAM).lef \
 	            $(R14_FIBER)/botda_fiber.lef" \
 	  -rd png=doc/images/botda14_scan_clock.png -rd width=1400
+
+# TopMetal2 space beside wide lines (TM2.bR) on the top. The partition draws
+# nothing on TopMetal2.
+r14-wide-space: r14-final
+	python3 scripts/wide_space.py --gds $(R14_TOP)/final.gds --top botda --report $(R14_TOP)/checks/wide_space.txt
 
 # The kit's density deck on each level's GDS
 R14_DENSITY = $(R14)/density

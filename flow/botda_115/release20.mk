@@ -93,13 +93,13 @@ endif
 # Both levels with their own configurations. The partition's frozen check
 # starts from the boundary file of release 1.2's partition and the top's from
 # that of release 1.3's top (signoff/frozen).
-.PHONY: g115-signoff g115-signoff-fiber g115-signoff-top g115-antenna g115-drc-extra g115-density \
+.PHONY: g115-signoff g115-signoff-fiber g115-signoff-top g115-antenna g115-wide-space g115-drc-extra g115-density \
         g115-equivalence g115-handoff g115-pictures
 
 g115-signoff: g115-signoff-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g115-crossings g115-drain g115-targets g115-classes \
 	  g115-fitter-bench g115-parser-proof g115-parser-bench \
-	  g115-equivalence-control-fault
+	  g115-equivalence-control-fault g115-wide-space
 
 g115-signoff-fiber: eco-source
 	$(G115_FIBER_MAKE) final-fiber
@@ -126,6 +126,11 @@ g115-drc-extra: g115-final
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/botda_115.toml > $(G115_TOP)/drc_extra/botda_115.toml
 	grep -q '^extra_rules = true$$' $(G115_TOP)/drc_extra/botda_115.toml
 	signoff run $(G115_TOP)/drc_extra/botda_115.toml --only drc --out $(G115_DRC_EXTRA) -j $(DRC_EXTRA_CORES)
+
+# TopMetal2 space beside wide lines (TM2.bR) on the top. The partition draws
+# nothing on TopMetal2.
+g115-wide-space: g115-final
+	python3 scripts/wide_space.py --gds $(G115_TOP)/final.gds --top botda --report $(G115_TOP)/checks/wide_space.txt
 
 # The kit's density deck on each level's GDS
 G115_DENSITY = $(G115)/density
