@@ -42,19 +42,19 @@ botda14,synth_cells,23672
 botda14,timed_endpoints,25459
 botda14,wire_length_um,1.63072e+06
 botda_115,bench_fit_cycles_per_bin,8
-botda_115,cell_area_um2,504144
+botda_115,cell_area_um2,504107
 botda_115,core_area_um2,8.65013e+06
 botda_115,die_area_um2,9.3229e+06
 botda_115,excepted_endpoints,8416
 botda_115,exceptions,6
-botda_115,hold_slack_ns,0.136917
+botda_115,hold_slack_ns,0.135024
 botda_115,max_delays_ns,8.6957
 botda_115,period_ns,8.6957
-botda_115,power_mw,140.947
-botda_115,setup_slack_ns,0.335989
+botda_115,power_mw,140.932
+botda_115,setup_slack_ns,0.336972
 botda_115,synth_cells,21993
 botda_115,timed_endpoints,26219
-botda_115,wire_length_um,1.39929e+06
+botda_115,wire_length_um,1.39915e+06
 botda_eco,bench_fit_cycles_per_bin,8
 botda_eco,cell_area_um2,516563
 botda_eco,core_area_um2,8.65013e+06
