@@ -21,7 +21,7 @@ the other fibers, and clearing its bit in ``DRAIN_MASK`` withdraws a drain
 command that it holds. The repair changes the RTL of both levels
 (``fiber_chain``, ``fiber_sequencer`` and ``spine_chain``), so both levels
 are laid out anew with release 2.1's flows and settings, with the same
-ports, pin shapes, pin order, outlines and locked limits.
+ports, signal pin shapes, pin order, outlines and locked limits.
 
 * A withdraw command is a drain command with address bit 0 set, and a
   partition that drops a held command answers with a withdrawn flit (kind
@@ -30,10 +30,16 @@ ports, pin shapes, pin order, outlines and locked limits.
 * The partition's reset tree script now follows only the buffer branch
   from the synchronizer to the bypass mux, since the new scan stitch ends a
   chain at the synchronizer's second stage.
+* The top's two rings stand 5 um apart, so that their TopMetal2 sides keep
+  the 5 um of the kit's rule TM2.bR, which release 2.1's 4 um broke. The
+  VSS pins lie 1 um nearer the core (integration notes, section 5), and
+  ``make g115-wide-space`` checks the rule.
 
 Both levels gave SIGNOFF PASS under the locked 115 MHz limits with the
-release bars in run r21, the partition's boundary frozen against release 1.2's and the top's against
-release 1.3's through committed boundary files (``signoff/frozen``). Flat
+release bars, the partition in runs r21 and r22 and the top with its rings
+5 um apart in run r22, the partition's boundary frozen against release
+1.2's and the top's against release 1.3's through committed boundary files
+(``signoff/frozen``). Flat
 timing closes in both modes at three corners, and the grade's own checks
 pass. Section 1.1 gives the figures.
 
@@ -50,36 +56,39 @@ g115-pictures``), drawn as release 1.3's.
 The following table gives release 2.2 against the targets at 8.6957 ns and
 release 2.1's figures (run r18). Sign-off figures are each level's own, the
 top's with the partition's views; "flat" figures time both levels together
-with their extraction. All release 2.2 figures come from run r21.
+with their extraction. The partition's figures come from run r21 and the
+top's and the flat figures from run r22.
 
 =============================== ============== ========================= =========================
-Target                          Limit          Release 2.1 (r18)         Release 2.2 (r21)
+Target                          Limit          Release 2.1 (r18)         Release 2.2 (r21, r22)
 =============================== ============== ========================= =========================
-Setup, slow, 5% OCV             >= 0 ns        +0.178 / +0.353 ns        +0.170 / +0.336 ns
+Setup, slow, 5% OCV             >= 0 ns        +0.178 / +0.353 ns        +0.170 / +0.337 ns
                                                (flat +0.185)             (flat +0.167)
-Hold, fast                      >= 0 ns        +0.095 / +0.151 ns        +0.098 / +0.137 ns
+Hold, fast                      >= 0 ns        +0.095 / +0.151 ns        +0.098 / +0.135 ns
                                                (flat +0.116)             (flat +0.102)
-Hold, slow, top                 >= 0 ns        +0.461 ns                 +0.428 ns
-Chain hops, hold, fast (flat)   >= 0.35 ns     +0.426 ns                 +0.412 ns
+Hold, slow, top                 >= 0 ns        +0.461 ns                 +0.408 ns
+Chain hops, hold, fast (flat)   >= 0.35 ns     +0.426 ns                 +0.413 ns
 Insertion delay (flat)          <= 5.1 ns      2.396 ns                  1.987 ns
 Tap arrival spread, slow (flat) <= 100 ps      9 ps                      8 ps
 Skew, slow (flat)               <= 0.350 ns    0.177 ns                  0.251 ns
-Spine minus partitions, mean    <= 50 ps       +5 ps                     +20 ps
+Spine minus partitions, mean    <= 50 ps       +5 ps                     +18 ps
 arrival, slow (flat)
 Flops per scan chain            <= 769         737                       738
-Shift hold at the 16 latches    >= 0 ns        +0.185 ns (flat, fast),   +0.186 ns (flat, fast),
+Shift hold at the 16 latches    >= 0 ns        +0.185 ns (flat, fast),   +0.187 ns (flat, fast),
 (D), fast                                      +0.185 (sign-off)         +0.184 (sign-off)
 Utilization of the partition    <= 52.0%       51.3%                     51.3%
 Hold buffers                    < 10% area     1.45% / 3.22%             1.31% / 2.60%
 Static IR drop per level        <= 1.5%        0.02% / 0.32%             0.02% / 0.33%
-DC current density, worst       LEF limits     5.6% / 39.4% (Metal1)     6.7% / 34.0% (Metal1)   
-Antenna ratio, strict deck      <= 180         168.5 / 168.3             168.7 / 170.0
-DRC, extra rules                0 markers      0 / 0 (862 rules)         not run / 0             
+DC current density, worst       LEF limits     5.6% / 39.4% (Metal1)     6.7% / 34.0% (Metal1)
+Antenna ratio, strict deck      <= 180         168.5 / 168.3             168.7 / 168.7
+DRC, extra rules                0 markers      0 / 0 (862 rules)         not run / 0 (r21)
+TopMetal2 space beside wide     0 markers      not run, rings 4 um apart no TopMetal2 / 0
+lines (TM2.bR)
 Spare groups                    16 / 27        16 (none used) / 27       16 / 27
 Fit cycles per bin              <= 8.0         8.0                       8.0
 Drain latency                   6 cycles       6 edges, RTL and          6 edges, RTL and
                                                netlists                  netlists
-Power, workload, typical        <= 144.25 mW   28.42 / 140.23 mW         28.49 / 140.95 mW
+Power, workload, typical        <= 144.25 mW   28.42 / 140.23 mW         28.49 / 140.93 mW
 =============================== ============== ========================= =========================
 
 1.2 Make targets
@@ -89,7 +98,9 @@ At the head, ``make signoff`` or ``make g115-signoff`` signs off release
 2.2 and ``make g115-handoff`` writes its hand-off folder, all in
 ``build/g115``. The targets are release 2.0's (section 4.2), with
 ``g115-baseline`` left out: it times release 1.3's layouts, which build
-at commit f7941c8, and its list decided release 2.0's RTL changes.
+at commit f7941c8, and its list decided release 2.0's RTL changes. ``make
+g115-wide-space`` checks TM2.bR on the top's GDS, and ``make
+g115-signoff`` runs it.
 
 2 Release 1.4, 105 MHz
 ======================
@@ -102,9 +113,9 @@ A metal fix of those base layers cannot carry a change of the chain's
 logic, so release 1.4 lays out both levels anew from the RTL: the partition
 from the RTL with the sample format (release 1.2's patched sources) with
 release 1.1's partition flow, and the top with release 1.3's top flow, both
-in ``build/botda14``. The ports, pin shapes, pin order and outlines are
-release 1.2's partition and release 1.3's top, which the frozen checks hold
-through the committed boundary files. The metal fix's scripts and patches
+in ``build/botda14``. The ports, signal pin shapes, pin order and outlines
+are release 1.2's partition and release 1.3's top, which the frozen checks
+hold through the committed boundary files. The metal fix's scripts and patches
 (``eco/``) stay in the tree for releases 1.2 and 1.3, which build at commit
 f7941c8.
 
@@ -117,9 +128,14 @@ f7941c8.
   hook puts a buffer back at the pin (``flow/botda14/post_cts.tcl``).
 * The partition's spare groups are all unused, and its ``FORMAT`` path is
   synthesized with the rest, not made in metal.
+* The top's two rings stand 5 um apart, so that their TopMetal2 sides keep
+  the 5 um of the kit's rule TM2.bR, which release 1.3's 4 um broke. The
+  VSS pins lie 1 um nearer the core (integration notes, section 5), and
+  ``make r14-wide-space`` checks the rule.
 
 Both levels gave SIGNOFF PASS under the locked 105 MHz limits with the
-release bars in run r21. Section 2.1 gives the figures.
+release bars, the partition in runs r21 and r22 and the top with its rings
+5 um apart in run r22. Section 2.1 gives the figures.
 
 .. image:: images/botda14_strip.png
    :width: 700
@@ -131,17 +147,17 @@ The picture is release 1.4's merged GDS (``make r14-pictures``).
 -----------------------
 
 The following table gives release 1.4 against the targets at 9.5238 ns and
-release 1.3's figures (runs r14 and r16). All release 1.4 figures come from
-run r21.
+release 1.3's figures (runs r14 and r16). The partition's figures come
+from run r21 and the top's and the flat figures from run r22.
 
 =============================== ============== ========================= =========================
-Target                          Limit          Release 1.3 (r14, r16)    Release 1.4 (r21)
+Target                          Limit          Release 1.3 (r14, r16)    Release 1.4 (r21, r22)
 =============================== ============== ========================= =========================
 Setup, slow, 5% OCV             >= 0 ns        +0.630 / +0.687 ns        +1.007 / +1.070 ns
                                                (flat +0.510)             (flat +0.951)
 Hold, fast                      >= 0 ns        +0.087 / +0.127 ns        +0.077 / +0.131 ns
                                                (flat +0.107)             (flat +0.099)
-Hold, slow, top                 >= 0 ns        +0.429 ns                 +0.327 ns
+Hold, slow, top                 >= 0 ns        +0.429 ns                 +0.326 ns
 Chain hops, hold, fast (flat)   >= 0.35 ns     +0.503 ns                 +0.420 ns
 Insertion delay (flat)          <= 5.1 ns      1.996 ns                  2.530 ns
 Tap arrival spread, slow (flat) <= 100 ps      3 ps                      6 ps
@@ -158,6 +174,8 @@ Static IR drop per level        <= 1.5%        0.02% / 0.29%             0.02% /
 DC current density, worst       LEF limits     4.6% / 37.7% (Metal1)     not run / 39.7% (Metal1)
 Antenna ratio, strict deck      <= 180         169.0 / 169.2             169.3 / 169.3
 DRC, extra rules                0 markers      0 (862 rules), top        not run
+TopMetal2 space beside wide     0 markers      not run, rings 4 um apart no TopMetal2 / 0
+lines (TM2.bR)
 Spare groups                    16 / 27        16 (7 used) / 27          16 (none used) / 27
 Fit cycles per bin              <= 8.0         8.0                       8.0
 Drain latency                   6 cycles       6 edges (r17)             6 edges, RTL and netlists
@@ -186,6 +204,8 @@ Target                    Result
 ``make r14-antenna``,     The strict antenna deck, the density deck and
 ``r14-density``,          both levels' netlists against their RTL
 ``r14-equivalence``
+``make r14-wide-space``   TopMetal2 space beside wide lines (TM2.bR) on the
+                          top's GDS
 ``make r14-handoff``      Release 1.4's hand-off folder, after its sign-off
 ``make r14-pictures``     The pictures of release 1.4
 ``make r14-boundary``     The boundary files, from a build of commit

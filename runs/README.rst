@@ -36,6 +36,8 @@ r21    botda_fiber  sign-off       +1.007    0      +0.077   n/a      0    358,5
 r21    botda        sign-off       +1.070    0      +0.131   2,284    0    515,867   Release 1.4 top, record
 r21    botda_fiber  sign-off       +0.170    0      +0.098   1        0    351,847   Release 2.2 partition, release
 r21    botda        sign-off       +0.336    0      +0.137   723      0    504,144   Release 2.2 top, record
+r22    botda        sign-off       +1.070    0      +0.131   1,983    0    515,867   Release 1.4 top, rings 5 um apart
+r22    botda        sign-off       +0.337    0      +0.135   720      0    504,107   Release 2.2 top, rings 5 um apart
 ====== ============ ============== ========= ====== ======== ======== ==== ========= ================================
 
 Each run has a record here (``rNN_*.rst``). ``signoff.csv`` holds the figures
