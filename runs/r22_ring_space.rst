@@ -109,6 +109,10 @@ drain latency on the RTL and both routed netlists, and TM2.bR. For release
 with the partition's view, and the seeded fault is NOT-EQUIVALENT. The
 strict antenna deck passed on all four GDS.
 
+``make ci`` on a clean clone of df1de2c with an empty home passed 25 of 25
+steps in 1,981 s (``runs/r22_ci.txt``), beside the extra-rule DRC of
+release 2.2's top. Its tests step runs ``tests/test_wide_space.py``.
+
 4 Not run or open
 =================
 
