@@ -14,10 +14,10 @@ of the kit's rules on the tops of releases 1.4 and 2.2 (commit 4db6c97)
 found two markers on each, at (3425.52, 23.58) and (3425.52, 1337.22), the
 middles of the two gaps.
 
-The sign-off command's DRC leaves the recommended rules out. The kit's own
-DRC deck runs TM2.bR, but it measures the wide lines against all lines in
-one two-layer check, and that check reports no space between two lines
-that are both wide: on a GDS of two 10 um lines 4 um apart it gives no
+The sign-off command's DRC passed on these tops, with the kit's extra rules
+too on release 2.2's (run r21). The kit's own DRC deck runs TM2.bR, but it
+measures the wide lines against all lines in one two-layer check, and that
+check reports no space between two lines that are both wide: on a GDS of two 10 um lines 4 um apart it gives no
 marker, and on a 10 um and a 3 um line it gives one. The project's check
 ``scripts/wide_space.py`` therefore measures every TopMetal2 space below
 5 um with a parallel run of more than 50 um and reports it when one of its
