@@ -81,7 +81,7 @@ Hold buffers                    < 10% area     1.45% / 3.22%             1.31% /
 Static IR drop per level        <= 1.5%        0.02% / 0.32%             0.02% / 0.33%
 DC current density, worst       LEF limits     5.6% / 39.4% (Metal1)     6.7% / 34.0% (Metal1)
 Antenna ratio, strict deck      <= 180         168.5 / 168.3             168.7 / 168.7
-DRC, extra rules                0 markers      0 / 0 (862 rules)         not run / 0 (r21)
+DRC, extra rules                0 markers      0 / 0 (862 rules)         not run / 0
 TopMetal2 space beside wide     0 markers      not run, rings 4 um apart no TopMetal2 / 0
 lines (TM2.bR)
 Spare groups                    16 / 27        16 (none used) / 27       16 / 27

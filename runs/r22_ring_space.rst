@@ -10,15 +10,16 @@ and TopMetal2, 4 um apart and 6 um outside the core. The kit's recommended
 rule TM2.bR asks 5 um of space beside a TopMetal2 line wider than 5 um when
 the two run side by side for more than 50 um, and the rings' TopMetal2
 sides on the north and south edges run side by side for 6,808 um. A check
-of the kit's rules on the tops of releases 1.4 and 2.2 (commit 4db6c97)
-found two markers on each, at (3425.52, 23.58) and (3425.52, 1337.22), the
+of the kit's rules on the tops of releases 1.4 and 2.2 built from commit
+4db6c97 reported two markers on each, at (3425.52, 23.58) and (3425.52, 1337.22), the
 middles of the two gaps.
 
 The sign-off command's DRC passed on these tops, with the kit's extra rules
 too on release 2.2's (run r21). The kit's own DRC deck runs TM2.bR, but it
 measures the wide lines against all lines in one two-layer check, and that
-check reports no space between two lines that are both wide: on a GDS of two 10 um lines 4 um apart it gives no
-marker, and on a 10 um and a 3 um line it gives one. The project's check
+check reports no space between two lines that are both wide. On a GDS of
+two 10 um lines 4 um apart it gives no marker, and on a 10 um and a 3 um
+line it gives one. The project's check
 ``scripts/wide_space.py`` therefore measures every TopMetal2 space below
 5 um with a parallel run of more than 50 um and reports it when one of its
 edges lies on a line wider than 5 um, with the values read from the kit's
@@ -109,21 +110,28 @@ drain latency on the RTL and both routed netlists, and TM2.bR. For release
 with the partition's view, and the seeded fault is NOT-EQUIVALENT. The
 strict antenna deck passed on all four GDS.
 
+The top's DRC with the kit's extra rules (``make g115-drc-extra``, the
+sign-off command's drc check with ``extra_rules`` on) ran 862 rules on
+release 2.2's new top in 2,987 s and found no marker, with the partitions
+and SRAMs as black boxes.
+
 ``make ci`` on a clean clone of df1de2c with an empty home passed 25 of 25
-steps in 1,981 s (``runs/r22_ci.txt``), beside the extra-rule DRC of
-release 2.2's top. Its tests step runs ``tests/test_wide_space.py``.
+steps in 1,981 s (``runs/r22_ci.txt``), beside the first extra-rule DRC
+run of release 2.2's top. Its tests step runs ``tests/test_wide_space.py``.
 
 4 Not run or open
 =================
 
-* The kit's extra DRC rules on release 2.2's new top (``make
-  g115-drc-extra``) had not finished when this record was written, so the
-  table keeps run r21's 0 markers on the old top.
-* The hand-off folders (``make g115-handoff``, ``make r14-handoff``) and
-  the density decks were not run on the new tops. A run of the density
-  deck on release 2.2's top was stopped to free cores. The top's LEF, which
-  the hand-off copies, was read: its VSS pins are those of the integration
-  notes, section 5.
+* A first run of the kit's extra DRC rules on release 2.2's new top
+  (``make g115-drc-extra`` with 5 cores, beside the sign-off runs and CI)
+  ended in ERROR after 7,761 s ("klayout exited with -9"), while the
+  kernel's log shows four KLayout processes stopped by its out-of-memory
+  killer. It ran again alone with 2 cores and passed (section 3).
+* ``make g115-handoff`` ran on the new layouts and gave PASS hand-off with
+  31 files, its top LEF with the VSS pins of the integration notes,
+  section 5, and the density deck on release 2.2's two GDS fired only
+  minimum rules, as before (top TopMetal2 32.35%). ``make r14-handoff``
+  and release 1.4's density decks were not run.
 * The release runs used the working build, not a clean checkout.
 * The RTL-level checks of release 2.2 (fitter bench, parser proof and
   bench, the control-rule fault) were not run again, since no RTL changed.
