@@ -314,3 +314,21 @@ The withdraw command is a drain command with address bit 0 set, because the
 locked partition bench requires heads of operations 2 and 3 to be dropped.
 No bench reaches a withdraw command that meets a drain in the cycle in which
 it starts, which sections 4.5 and 8 of the interface specification settle.
+
+10 Releases 1.4 and 2.2, the top's ring
+=======================================
+
+The top's VDD and VSS rings were 10 um wide and 4 um apart, so their
+TopMetal2 sides broke the kit's rule TM2.bR, which asks 5 um beside a line
+wider than 5 um over a run of more than 50 um. Neither the sign-off
+command's DRC nor the kit's own deck reported it. The following table gives
+the fault, its fix and the check that covers it.
+
+===== ========================================= ======================================== ================================
+ID    Case                                      Fix                                      Covered by
+===== ========================================= ======================================== ================================
+DR-29 The rings' TopMetal2 sides ran 6,808 um   The rings stand 5 um apart and the inner ``make r14-wide-space`` and
+      side by side at 4 um on the north and     ring 5 um from the core. VDD's pins stay ``make g115-wide-space`` (two
+      south edges.                              and VSS's move 1 um towards the core.    markers on the top of 4db6c97,
+                                                                                         none after), the script's tests
+===== ========================================= ======================================== ================================
